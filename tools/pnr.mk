@@ -1,0 +1,3 @@
+# Place and route tool
+
+PNR ?= laypnr
