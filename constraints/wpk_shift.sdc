@@ -1,0 +1,85 @@
+# Laon-WPK scan shift mode
+
+# Clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# SRAM macros, typical view only
+foreach macro {fakeram_256x128 fakeram7_128x64 fakeram7_64x28} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+}
+
+# Test controls
+# Hold the chains shifting with the reset synchronizers bypassed, as the tester drives them in this mode.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival apb_clk]
+
+# Apply one budget to the inputs and outputs of an interface
+proc budget {pattern delay at} {
+  set inputs [get_ports -quiet -filter "direction == input" $pattern]
+  set outputs [get_ports -quiet -filter "direction == output" $pattern]
+  if {[llength $inputs]} {
+    set_input_delay {*}$at -max $delay $inputs
+    set_input_delay {*}$at -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$at -max $delay $outputs
+    set_output_delay {*}$at -min 0 $outputs
+  }
+}
+
+# Rasterizer, west edge
+budget quad* 360 $core
+
+# Primitive setup, west edge
+budget setup_* 400 $core
+budget alloc_* 400 $core
+
+# Shader cluster, east edge
+budget rdreq_* 450 $core
+budget retire_* 450 $core
+budget wave_* 490 $core
+budget rdret_* 490 $core
+
+# Configuration
+budget apb_p* 4000 $apb
+
+# Scan chains
+set_input_delay {*}$core -max 3000 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 3000 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# Asynchronous resets
+# With test_mode at 1 both resets bypass their synchronizers and reach every synchronous reset directly.
+# Bound them to one shift period, since the tester changes them only between shift cycles, and time no hold.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n apb_rst_n}]
+set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
+
+# APB handshake between apb_clk and clk
+# The clocks are asynchronous. Requests and acknowledges pass two-flop synchronizers, and the data they qualify
+# is held. Keep the functional bound of 892 ps on these paths, so that shift timing asks no less of them.
+set_max_delay -ignore_clock_latency 892 -from [get_clocks apb_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 892 -from [get_clocks clk] -to [get_clocks apb_clk]
+# Hold has no meaning between asynchronous clocks, and the synchronizers absorb any early arrival.
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
