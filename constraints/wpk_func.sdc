@@ -69,10 +69,13 @@ set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max 3000 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
-# The scan inputs reach only the scan data pins, which the registers ignore while scan_en is 0.
-set_false_path -from [get_ports scan_in*]
-# The scan outputs show the last register of each chain, which nothing outside reads while scan_en is 0.
-set_false_path -to [get_ports scan_out*]
+# Cut the scan ports once the chains are stitched, since before that they reach no register.
+if {[llength [get_pins -quiet */SI]]} {
+  # The scan inputs reach only the scan data pins, which the registers ignore while scan_en is 0.
+  set_false_path -from [get_ports scan_in*]
+  # The scan outputs show the last register of each chain, which nothing outside reads while scan_en is 0.
+  set_false_path -to [get_ports scan_out*]
+}
 
 # Asynchronous resets
 # Both resets assert asynchronously and are released through synchronizers. Bound them to one core period
