@@ -51,6 +51,7 @@ module wpk_core_regs #(
   logic        busy;
   logic        abandoned;
   logic        start;
+  logic        complete;
   logic        register_access;
   logic [2:0]  register_index;
   logic [7:3]  register_write;
@@ -85,27 +86,34 @@ module wpk_core_regs #(
       register_write[r] = start & register_access & apb_write & (register_index == 3'(r));
   end
 
+  // Raise the acknowledge when an access is done and drop it with the
+  // request. Written as one expression so that a request still unknown at
+  // the end of reset cannot hold it unknown.
+  assign complete = (start & register_access) | (busy & constant_done & ~abandoned);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      apb_acknowledge <= request;
+    else
+      apb_acknowledge <= request & (apb_acknowledge | complete);
+  end
+
   // Swallow a request that arrives during reset, and answer it with an error.
   // A request dropped by an APB reset while the constant store works on it
   // is finished without an acknowledge.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      apb_acknowledge <= request;
       apb_error <= 1'b1;
       apb_rdata <= '0;
       busy <= 1'b0;
       abandoned <= 1'b0;
     end else begin
       if (start && register_access) begin
-        apb_acknowledge <= 1'b1;
         apb_error <= 1'b0;
         apb_rdata <= apb_write ? 32'd0 : register_rdata;
       end else if (busy && constant_done) begin
-        apb_acknowledge <= ~(abandoned | ~request);
         apb_error <= 1'b0;
         apb_rdata <= apb_write ? 32'd0 : constant_rdata;
-      end else if (apb_acknowledge && !request) begin
-        apb_acknowledge <= 1'b0;
       end
       if (start && !register_access)
         busy <= 1'b1;
