@@ -1,0 +1,52 @@
+# Placement
+
+set previous_stage 2_pdn
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+set reports $layout_dir/reports
+file mkdir $reports
+
+# Place once for wire length, to order the chains
+global_placement -density $place_density
+scan_stitch $layout_dir/scan_chains.txt
+
+# Place again for timing, with the chains in
+global_placement -timing_driven -incremental -density $place_density
+
+# Repair slew, load and fanout.
+# Free scan_en from its case analysis meanwhile, since the repair leaves held nets unbuffered.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_tie_fanout -separation 1 $tie_low/L
+repair_tie_fanout -separation 1 $tie_high/H
+detailed_placement
+
+set scan_enable [get_nets -of_objects [get_ports scan_en]]
+puts "place: scan_en drives [llength [get_pins -of_objects $scan_enable -filter direction==input]] pins"
+
+# Repair setup at the slow corner
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+# Save the placement
+write_db $layout_dir/3_place.odb
+write_def $layout_dir/3_place.def
+write_verilog $layout_dir/3_place.v
+
+# Report timing, area and routing demand
+estimate_parasitics -placement
+report_checks -path_delay max -corner $slow_corner -group_path_count 5 -fields {slew capacitance fanout} \
+  -digits 1 > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_hold.rpt
+puts "place: setup worst slack [format %.1f [sta::worst_slack -max]] ps, total [format %.1f [sta::total_negative_slack -max]] ps"
+puts "place: hold worst slack [format %.1f [sta::worst_slack -min]] ps"
+report_wns
+report_tns
+report_design_area
+report_cell_usage > $reports/place_cells.rpt
+
+global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt

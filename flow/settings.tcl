@@ -1,0 +1,114 @@
+# Layout settings
+
+# Run
+set design wpk
+set threads 8
+set layout_dir build/wpk/layout
+set netlist build/wpk/synth/wpk.v
+set sdc_file constraints/wpk_func.sdc
+if {[info exists ::env(WPK_NETLIST)]} {
+  set netlist $::env(WPK_NETLIST)
+}
+if {[info exists ::env(WPK_SDC)]} {
+  set sdc_file $::env(WPK_SDC)
+}
+
+# Platform
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set vt_tags {R L SL}
+set cell_lefs {}
+foreach vt $vt_tags {
+  lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters {fakeram_256x128 fakeram7_128x64 fakeram7_64x28}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform/lef/$master.lef
+  lappend macro_libs $platform/lib/NLDM/$master.lib
+}
+set lib_groups {AO_%VT_%C_nldm_211120.lib.gz INVBUF_%VT_%C_nldm_220122.lib.gz
+  OA_%VT_%C_nldm_211120.lib.gz SIMPLE_%VT_%C_nldm_211120.lib.gz SEQ_%VT_%C_nldm_220123.lib}
+set corners {slow SS fast FF}
+set corner_libs [dict create]
+foreach {corner code} $corners {
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group $lib_groups {
+      set name [string map [list %VT $vt %C $code] $group]
+      lappend files $platform/lib/NLDM/asap7sc7p5t_$name
+    }
+  }
+  dict set corner_libs $corner [concat $files $macro_libs]
+}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tie_low TIELOx1_ASAP7_75t_R
+set tie_high TIEHIx1_ASAP7_75t_R
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+# Routing layers
+set signal_layers {M1 M7}
+set clock_layers {M4 M7}
+set supply_layers {M8 M9}
+set pin_layers {M4 M6}
+
+# Reserved M7 tracks: index divisible by three on the 64 nm grid from 16 nm
+set m7_offset 0.016
+set m7_pitch 0.064
+set m7_width 0.032
+set m7_reserved_every 3
+
+# Floorplan
+set core_utilization 0.56
+set aspect_target 3.0
+set die_width 529.952
+set core_margin 1.08
+set row_height 0.27
+set site_width 0.054
+set macro_halo 1.08
+set bank_channel 10.0
+set const_east_gap 36.0
+set map_east_gap 10.0
+set map_north_gap 8.0
+
+# Scan
+set scan_chains 16
+set scan_apb_chains 1
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_excluded {*u_core_reset* *u_apb_reset*}
+set scan_first_stage {*sync*meta*}
+
+# Taps
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set m8_width 1.6
+set m8_pitch 10.8
+set m9_width 1.6
+set m9_pitch 21.6
+set m9_offset 5.4
+set stack_every 10
+set stack_cut_pitch 0.078
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Placement
+set place_density 0.62
+set setup_margin 10
+set slow_corner slow
+
+# Picture
+set image_pixels 3000
