@@ -342,9 +342,15 @@ attribute read; it does no arithmetic on them.
   slot, up to and including the ``setup_last`` beat, has been written into
   its memory. A wave of the slot is not launched before that.
 * Writes wait for cycles in which their bank is not read. A write that has
-  waited 16 cycles makes the block hold ``rdreq_ready`` low for one cycle
-  (see `Read request`_), so every write completes even when reads hit its
-  bank in every cycle.
+  been kept out by reads for 16 cycles makes the block hold ``rdreq_ready``
+  low for one cycle (see `Read request`_), so every write completes, within
+  about 20 cycles, even when reads hit its bank in every cycle.
+* Beats for different attributes are taken at one per cycle. Beats for the
+  same attribute follow at one per five or six cycles, the turn of that
+  bank's one-entry write buffer.
+* The slot checks are made when a beat leaves the pin register, so a beat
+  taken in the same cycle as its slot's ``alloc_`` transfer counts as
+  granted.
 
 Wave launch
 -----------
@@ -387,13 +393,17 @@ A read names a wave in flight. It is taken at a transfer on ``rdreq_``.
 
 ``rdreq_ready`` is 1 in every cycle except:
 
-* one cycle per launched wave, in which the wave map is written;
-* one cycle per APB access to the view-constant store;
-* one cycle for a plane-equation write that has waited 16 cycles;
+* at most one cycle per launched wave, in which the wave map is written;
+* at most one cycle per APB access to the view-constant store, and two for
+  a constant write while constant reads keep its macro busy at other
+  addresses (the write first reads the word that holds the partner
+  component);
+* at most one cycle for a plane-equation write that has waited 16 cycles;
 * while ``rst_n`` is asserted and until the core reset has ended.
 
-It is never 0 for two cycles in a row outside reset, so a request waits at
-most one cycle. Two kinds of read are served:
+One bubble serves every reason that is pending at the time. ``rdreq_ready``
+is never 0 for two cycles in a row outside reset, so a request waits at most
+one cycle. Two kinds of read are served:
 
 * Attribute read (``rdreq_kind`` 0): returns the 384 bits that were written
   for attribute ``rdreq_index[2:0]`` of the wave's slot in ``rdret_data[383:0]``;
@@ -409,7 +419,8 @@ A request whose wave is not in flight returns a beat with all data 0 and
 ``rdret_error`` 1, sets ``ERROR.READ_WAVE`` and changes nothing else. A
 constant read that names, for a quad that the wave holds, a view that no quad
 of the wave has, returns 0 in that quad's lanes, sets ``rdret_error`` and
-``ERROR.READ_VIEW``. The planes of an attribute that was never written for
+``ERROR.READ_VIEW``. A read of a wave not in flight sets only
+``ERROR.READ_WAVE``. Attribute reads ignore ``rdreq_index[6:3]``. The planes of an attribute that was never written for
 the slot are unknown.
 
 Read return
@@ -421,6 +432,8 @@ A request taken at the edge that ends cycle ``c`` returns its data with
 per cycle at most. Read latency counts from the first cycle in which a
 request is valid at the pins to the cycle in which its data is valid at the
 pins: 6 cycles for a request taken at once, 7 for one that meets a bubble.
+``rdret_data`` and its sideband keep their last values while ``rdret_valid``
+is 0.
 
 Wave retire
 -----------
@@ -477,7 +490,9 @@ Registers
 APB (AMBA 3 APB): a transfer ends in the cycle with ``apb_psel``,
 ``apb_penable`` and ``apb_pready`` all 1. ``apb_pready`` is 0 while the access
 is carried into ``clk`` and back; an access ends within eight ``apb_clk``
-cycles of its setup phase. Addresses
+cycles of its setup phase. The slave answers an unmapped address itself, and
+an access to a mapped address while it sees the core in reset ends with
+``apb_pslverr`` 1 without reaching the core. Addresses
 are byte addresses of 32-bit words; ``apb_paddr[1:0]`` is ignored. An
 unmapped address reads 0, ignores writes and ends with ``apb_pslverr`` 1.
 
@@ -525,7 +540,10 @@ unmapped address reads 0, ignores writes and ends with ``apb_pslverr`` 1.
      - RW
      - view ``paddr[12:11]``, constant ``paddr[10:4]``, component ``paddr[3:2]``: one FP32 value
 
-The counters are 32 bits and wrap. ``STATUS``, ``ERROR`` and the counters are
+Writes to ``ID`` and ``STATUS`` are ignored and end normally. The counters
+are 32 bits and wrap; a write clears a counter, and an event in the same
+cycle still counts. An ``ERROR`` bit whose event comes in the same cycle as
+its clear stays set. ``STATUS``, ``ERROR`` and the counters are
 read from ``clk`` registers, so a value is at most a few cycles old. A
 view-constant access takes one read bubble on ``rdreq_``. View-constant
 contents are unknown after power-up and are not changed by either reset.
