@@ -90,9 +90,6 @@ module wpk_view_constants (
         if (slot_now)
           state_next = op_write ? IDLE : READ_DATA;
       end
-      READ_DATA: begin
-        state_next = IDLE;
-      end
       default: begin
         state_next = IDLE;
       end
