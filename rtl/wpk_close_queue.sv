@@ -1,0 +1,93 @@
+// Close order of the contexts
+
+module wpk_close_queue #(
+  parameter int SIZE = 13,
+  parameter int INDEX = 4,
+  parameter int PUSHES = 5
+) (
+  input  logic                    clk,
+  input  logic                    reset_n,
+
+  input  logic [PUSHES-1:0]       push_valid,
+  input  logic [PUSHES*INDEX-1:0] push_context,
+  input  logic [2*PUSHES-1:0]     push_reason,
+
+  input  logic                    room_one,
+  input  logic                    room_two,
+  output logic                    first_valid,
+  output logic [INDEX-1:0]        first_context,
+  output logic [1:0]              first_reason,
+  output logic                    second_valid,
+  output logic [INDEX-1:0]        second_context,
+  output logic [1:0]              second_reason
+);
+
+  localparam int POINTER = $clog2(SIZE);
+  localparam int COUNT = $clog2(SIZE + 1);
+
+  // Step a pointer around the ring
+  function automatic logic [POINTER-1:0] advance(input logic [POINTER-1:0] pointer, input int step);
+    int sum;
+    sum = int'(pointer) + step;
+    if (sum >= SIZE) begin
+      sum = sum - SIZE;
+    end
+    return POINTER'(sum);
+  endfunction
+
+  logic [INDEX-1:0]   context_q [SIZE];
+  logic [1:0]         reason_q [SIZE];
+  logic [POINTER-1:0] head_q;
+  logic [POINTER-1:0] tail_q;
+  logic [COUNT-1:0]   count_q;
+
+  // Pop the oldest one or two
+  logic [POINTER-1:0] head_next;
+
+  assign head_next = advance(head_q, 1);
+  assign first_valid = (count_q != '0) & room_one;
+  assign second_valid = (count_q > COUNT'(1)) & room_two;
+  assign first_context = context_q[head_q];
+  assign first_reason = reason_q[head_q];
+  assign second_context = context_q[head_next];
+  assign second_reason = reason_q[head_next];
+
+  // Place each push after the valid ones before it
+  logic [POINTER-1:0] place [PUSHES];
+  logic [COUNT-1:0]   pushes;
+  logic [1:0]         pops;
+
+  always_comb begin
+    int offset;
+    offset = 0;
+    for (int i = 0; i < PUSHES; i++) begin
+      place[i] = advance(tail_q, offset);
+      offset = offset + int'(push_valid[i]);
+    end
+    pushes = COUNT'(offset);
+  end
+
+  assign pops = {1'b0, first_valid} + {1'b0, second_valid};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_q <= '0;
+      tail_q <= '0;
+      count_q <= '0;
+    end else begin
+      head_q <= advance(head_q, int'(pops));
+      tail_q <= advance(tail_q, int'(pushes));
+      count_q <= count_q + pushes - COUNT'(pops);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PUSHES; i++) begin
+      if (push_valid[i]) begin
+        context_q[place[i]] <= push_context[i*INDEX +: INDEX];
+        reason_q[place[i]] <= push_reason[2*i +: 2];
+      end
+    end
+  end
+
+endmodule
