@@ -1,0 +1,41 @@
+# Laon-WPK sign-off configuration
+include = "signoff/wpk.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/wpk/synth/wpk.v"
+def = "build/wpk/layout/6_final.def"
+gds = "build/wpk/layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wpk_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wpk_shift.sdc"]
+
+# Own models: the kit ships none for the fakeram7 macros
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["sim/macros/fakeram7_64x28.v"]
+
+# Block share of the static drop: half of the specification's 3%
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains by the layout flow"
