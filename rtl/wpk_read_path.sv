@@ -64,6 +64,7 @@ module wpk_read_path (
   logic [1:0]       request_comp;
   logic [1:0]       request_group;
   logic [7:0]       request_views;
+  logic [63:0]      in_flight;
   logic             request_in_flight;
 
   // Lookup, cycle 2
@@ -137,7 +138,7 @@ module wpk_read_path (
   assign map_write_grant = bubble & map_write_request;
   assign constant_grant = bubble & constant_request;
 
-  // Cycle 0: register the request and its in-flight bit
+  // Cycle 0: register the request
   always_ff @(posedge clk) begin
     if (!reset_n)
       request_valid <= 1'b0;
@@ -153,9 +154,16 @@ module wpk_read_path (
       request_comp <= rdreq_comp;
       request_group <= rdreq_group;
       request_views <= rdreq_views;
-      request_in_flight <= wave_in_flight[rdreq_wave];
     end
   end
+
+  // Keep this cycle's in-flight set, so that a retire taken with the read
+  // does not clear it before cycle 1 looks the wave up
+  always_ff @(posedge clk) begin
+    in_flight <= wave_in_flight;
+  end
+
+  assign request_in_flight = in_flight[request_wave];
 
   assign count_read = request_valid;
 

@@ -62,16 +62,19 @@ module wpk_setup_write (
   logic               accept;
   logic               depart;
   logic               pin_valid_next;
-  logic [7:0]         slot_next;
-  logic [2:0]         attr_next;
-  logic               last_next;
   logic [7:0]         take;
   logic [7:0]         clear;
   logic [7:0]         emit;
   logic [7:0]         busy_next;
   logic [7:0][7:0]    busy_slot_next;
-  logic               conflict_next;
+  logic               conflict_taken;
+  logic               conflict_held;
+  logic               go_taken;
+  logic               go_held;
   logic               go_next;
+  logic               ready_next;
+  logic               grant_delayed;
+  logic [7:0]         grant_slot_delayed;
   logic               pin_bad;
 
   assign accept = setup_valid & ready;
@@ -93,11 +96,7 @@ module wpk_setup_write (
     pin_data <= setup_data;
   end
 
-  // Decide next cycle's departure from next cycle's state
   assign pin_valid_next = accept | (pin_valid & ~depart);
-  assign slot_next = accept ? setup_slot : pin_slot;
-  assign attr_next = accept ? setup_attr : pin_attr;
-  assign last_next = accept ? setup_last : pin_last;
 
   // Pick the lowest bank whose last beat waits for its event
   always_comb begin
@@ -119,14 +118,22 @@ module wpk_setup_write (
 
   // Hold a last beat while any buffer still holds a beat of its slot
   always_comb begin
-    conflict_next = 1'b0;
+    conflict_taken = 1'b0;
+    conflict_held = 1'b0;
     for (int b = 0; b < 8; b++) begin
-      if (busy_next[b] && busy_slot_next[b] == slot_next)
-        conflict_next = 1'b1;
+      if (busy_next[b] && busy_slot_next[b] == setup_slot)
+        conflict_taken = 1'b1;
+      if (busy_next[b] && busy_slot_next[b] == pin_slot)
+        conflict_held = 1'b1;
     end
   end
 
-  assign go_next = pin_valid_next & ~busy_next[attr_next] & ~(last_next & conflict_next);
+  // Decide next cycle's departure for the beat at the pins and for the held
+  // one apart, and choose late, so that the pins see only a short path
+  assign go_taken = ~busy_next[setup_attr] & ~(setup_last & conflict_taken);
+  assign go_held = ~busy_next[pin_attr] & ~(pin_last & conflict_held);
+  assign go_next = accept ? go_taken : pin_valid & ~depart & go_held;
+  assign ready_next = accept ? go_taken : ~(pin_valid & ~depart) | go_held;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -142,7 +149,7 @@ module wpk_setup_write (
     end else begin
       pin_valid <= pin_valid_next;
       pin_go <= go_next;
-      ready <= ~pin_valid_next | go_next;
+      ready <= ready_next;
       busy <= busy_next;
       for (int b = 0; b < 8; b++) begin
         if (take[b])
@@ -167,21 +174,32 @@ module wpk_setup_write (
     end
   end
 
-  // Mark slots whose last beat has left, clear them at grant
+  // Mark slots whose last beat has left, and clear them a cycle after the
+  // grant, since grant_valid follows alloc_ready within the cycle. A beat
+  // that leaves in that cycle belongs to the new owner, so its mark wins and
+  // the old mark is masked.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      grant_delayed <= 1'b0;
+    else
+      grant_delayed <= grant_valid;
+    grant_slot_delayed <= grant_slot;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       last_seen <= '0;
     end else begin
       for (int s = 0; s < 256; s++) begin
-        if (grant_valid && grant_slot == 8'(s))
-          last_seen[s] <= 1'b0;
-        else if (depart && pin_last && pin_slot == 8'(s))
+        if (depart && pin_last && pin_slot == 8'(s))
           last_seen[s] <= 1'b1;
+        else if (grant_delayed && grant_slot_delayed == 8'(s))
+          last_seen[s] <= 1'b0;
       end
     end
   end
 
-  assign pin_bad = ~slot_granted[pin_slot] | last_seen[pin_slot];
+  assign pin_bad = ~slot_granted[pin_slot] | (last_seen[pin_slot] & ~(grant_delayed & (grant_slot_delayed == pin_slot)));
 
   // West station
   wpk_clock_gate u_west_gate (
