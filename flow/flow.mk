@@ -5,7 +5,7 @@ LAYOUT_SETUP := flow/settings.tcl flow/setup.tcl
 NETLIST := build/wpk/synth/wpk.v
 FUNC_SDC := constraints/wpk_func.sdc
 
-.PHONY: floorplan place
+.PHONY: floorplan place check-floorplan
 
 floorplan: $(LAYOUT)/2_pdn.odb
 place: $(LAYOUT)/3_place.odb doc/images/wpk_placed.png
@@ -26,3 +26,8 @@ doc/images/wpk_placed.png: $(LAYOUT)/3_place.odb flow/image.tcl
 	IMAGE_DEF=$(LAYOUT)/3_place.def IMAGE_FILE=$(LAYOUT)/3_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/image.tcl > $(LAYOUT)/image.log 2>&1
 	magick $(LAYOUT)/3_place.png -resize 1400x -colors 32 $@
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan:
+	openroad -exit scripts/check_floorplan.tcl > $(LAYOUT)/check_floorplan.log 2>&1; status=$$?; \
+	grep -E '^check|passed|Error' $(LAYOUT)/check_floorplan.log; exit $$status
