@@ -10,6 +10,7 @@ module wpk_close_queue #(
 
   input  logic [PUSHES-1:0]       push_valid,
   input  logic [PUSHES*INDEX-1:0] push_context,
+  input  logic [PUSHES*SIZE-1:0]  push_onehot,
   input  logic [2*PUSHES-1:0]     push_reason,
 
   input  logic                    room_one,
@@ -17,9 +18,11 @@ module wpk_close_queue #(
   output logic                    first_valid,
   output logic [INDEX-1:0]        first_context,
   output logic [1:0]              first_reason,
+  output logic [SIZE-1:0]         first_onehot,
   output logic                    second_valid,
   output logic [INDEX-1:0]        second_context,
-  output logic [1:0]              second_reason
+  output logic [1:0]              second_reason,
+  output logic [SIZE-1:0]         second_onehot
 );
 
   localparam int POINTER = $clog2(SIZE);
@@ -52,7 +55,7 @@ module wpk_close_queue #(
   assign second_context = context_q[head_next];
   assign second_reason = reason_q[head_next];
 
-  // Place each push after the valid ones before it
+  // Place each push after the valid ones ahead of it
   logic [POINTER-1:0] place [PUSHES];
   logic [COUNT-1:0]   pushes;
   logic [1:0]         pops;
@@ -80,6 +83,53 @@ module wpk_close_queue #(
       count_q <= count_q + pushes - COUNT'(pops);
     end
   end
+
+  // Keep the two oldest entries also as one-hot registers, after this
+  // cycle's pops and pushes, so the packer's free set needs no decoder.
+  // A push lands at the number of entries left plus the valid pushes ahead of it.
+  logic [POINTER-1:0] head_after;
+  logic [POINTER-1:0] second_after;
+  logic [COUNT-1:0]   left;
+  logic [SIZE-1:0]    first_pushed;
+  logic [SIZE-1:0]    second_pushed;
+  logic [SIZE-1:0]    first_onehot_q;
+  logic [SIZE-1:0]    second_onehot_q;
+
+  assign head_after = advance(head_q, int'(pops));
+  assign second_after = advance(head_after, 1);
+  assign left = count_q - COUNT'(pops);
+
+  always_comb begin
+    int earlier;
+    earlier = 0;
+    first_pushed = '0;
+    second_pushed = '0;
+    for (int i = 0; i < PUSHES; i++) begin
+      if (push_valid[i] && earlier == 0) begin
+        first_pushed = first_pushed | push_onehot[i*SIZE +: SIZE];
+      end
+      if (push_valid[i] && earlier == 1) begin
+        second_pushed = second_pushed | push_onehot[i*SIZE +: SIZE];
+      end
+      earlier = earlier + int'(push_valid[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (left == '0) begin
+      first_onehot_q <= first_pushed;
+      second_onehot_q <= second_pushed;
+    end else if (left == COUNT'(1)) begin
+      first_onehot_q <= SIZE'(1) << context_q[head_after];
+      second_onehot_q <= first_pushed;
+    end else begin
+      first_onehot_q <= SIZE'(1) << context_q[head_after];
+      second_onehot_q <= SIZE'(1) << context_q[second_after];
+    end
+  end
+
+  assign first_onehot = first_onehot_q;
+  assign second_onehot = second_onehot_q;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < PUSHES; i++) begin

@@ -93,14 +93,14 @@ module wpk_front #(
   logic             beat1_other_live;
   logic             mark0_valid;
   logic             mark1_valid;
-  logic             full0_close;
-  logic             full1_close;
+  logic             delayed0_close;
+  logic [7:0]       delayed0_slot;
+  logic             delayed1_close;
+  logic [7:0]       delayed1_slot;
   logic             completion0_close;
   logic [7:0]       completion0_slot;
   logic             completion1_close;
   logic [7:0]       completion1_slot;
-  logic             eviction_close;
-  logic [7:0]       eviction_slot;
   logic             queue_room_one;
   logic             queue_room_two;
   logic             handoff_first_valid;
@@ -139,14 +139,14 @@ module wpk_front #(
     .beat1_take             (beat1_take),
     .mark0_valid            (mark0_valid),
     .mark1_valid            (mark1_valid),
-    .full0_close            (full0_close),
-    .full1_close            (full1_close),
+    .delayed0_close         (delayed0_close),
+    .delayed0_slot          (delayed0_slot),
+    .delayed1_close         (delayed1_close),
+    .delayed1_slot          (delayed1_slot),
     .completion0_close      (completion0_close),
     .completion0_slot       (completion0_slot),
     .completion1_close      (completion1_close),
     .completion1_slot       (completion1_slot),
-    .eviction_close         (eviction_close),
-    .eviction_slot          (eviction_slot),
     .queue_room_one         (queue_room_one),
     .queue_room_two         (queue_room_two),
     .handoff_first_valid    (handoff_first_valid),
@@ -335,14 +335,14 @@ module wpk_front #(
     .beat1_other_live      (beat1_other_live),
     .mark0_valid           (mark0_valid),
     .mark1_valid           (mark1_valid),
-    .full0_close           (full0_close),
-    .full1_close           (full1_close),
+    .delayed0_close        (delayed0_close),
+    .delayed0_slot         (delayed0_slot),
+    .delayed1_close        (delayed1_close),
+    .delayed1_slot         (delayed1_slot),
     .completion0_close     (completion0_close),
     .completion0_slot      (completion0_slot),
     .completion1_close     (completion1_close),
     .completion1_slot      (completion1_slot),
-    .eviction_close        (eviction_close),
-    .eviction_slot         (eviction_slot),
     .retire_valid          (slot_release),
     .retire_slot           (slot_release_slot),
     .written_valid         (written_valid),

@@ -21,14 +21,14 @@ module wpk_packer #(
 
   output logic             mark0_valid,
   output logic             mark1_valid,
-  output logic             full0_close,
-  output logic             full1_close,
+  output logic             delayed0_close,
+  output logic [7:0]       delayed0_slot,
+  output logic             delayed1_close,
+  output logic [7:0]       delayed1_slot,
   output logic             completion0_close,
   output logic [7:0]       completion0_slot,
   output logic             completion1_close,
   output logic [7:0]       completion1_slot,
-  output logic             eviction_close,
-  output logic [7:0]       eviction_slot,
 
   input  logic             queue_room_one,
   input  logic             queue_room_two,
@@ -125,6 +125,8 @@ module wpk_packer #(
   assign same_slot = slot0 == slot1;
 
   // Hand-off this cycle frees its contexts
+  logic [SIZE-1:0] handoff_first_onehot;
+  logic [SIZE-1:0] handoff_second_onehot;
   logic [SIZE-1:0] handoff_vec;
   logic [SIZE-1:0] free_vec;
   logic [SIZE-1:0] low_free;
@@ -132,16 +134,7 @@ module wpk_packer #(
   logic            any_free;
   logic            two_free;
 
-  always_comb begin
-    handoff_vec = '0;
-    if (handoff_first_valid) begin
-      handoff_vec[handoff_first_context] = 1'b1;
-    end
-    if (handoff_second_valid) begin
-      handoff_vec[handoff_second_context] = 1'b1;
-    end
-  end
-
+  assign handoff_vec = (handoff_first_valid ? handoff_first_onehot : '0) | (handoff_second_valid ? handoff_second_onehot : '0);
   assign free_vec = ~open_q & (~closed_q | handoff_vec);
   assign low_free = free_vec & (~free_vec + SIZE'(1));
   assign high_free = highest(free_vec);
@@ -377,16 +370,16 @@ module wpk_packer #(
 
   assign completion0_slot = completion0_slot_q;
   assign completion1_slot = completion1_slot_q;
-  assign full0_close = full0;
-  assign full1_close = full1;
 
   // Order the closes for the launch queue
   logic [4:0]         push_valid;
   logic [5*INDEX-1:0] push_context;
+  logic [5*SIZE-1:0]  push_onehot;
   logic [9:0]         push_reason;
 
   assign push_valid = {evict, full1, full0, completion1_close, completion0_close};
   assign push_context = {encode(victim), encode(target1), encode(target0), encode(completion1_match), encode(completion0_match)};
+  assign push_onehot = {victim, target1, target0, completion1_match, completion0_match};
   assign push_reason = {REASON_EVICTION, REASON_FULL, REASON_FULL, REASON_COMPLETION, REASON_COMPLETION};
 
   wpk_close_queue #(
@@ -397,15 +390,18 @@ module wpk_packer #(
     .reset_n        (reset_n),
     .push_valid     (push_valid),
     .push_context   (push_context),
+    .push_onehot    (push_onehot),
     .push_reason    (push_reason),
     .room_one       (queue_room_one),
     .room_two       (queue_room_two),
     .first_valid    (handoff_first_valid),
     .first_context  (handoff_first_context),
     .first_reason   (handoff_first_reason),
+    .first_onehot   (handoff_first_onehot),
     .second_valid   (handoff_second_valid),
     .second_context (handoff_second_context),
-    .second_reason  (handoff_second_reason)
+    .second_reason  (handoff_second_reason),
+    .second_onehot  (handoff_second_onehot)
   );
 
   assign handoff_first_slot = slot_q[handoff_first_context];
@@ -433,7 +429,9 @@ module wpk_packer #(
     write1_data <= {beat1_data[45:44], beat1_data[15:0], beat1_data[43:30], beat1_data[29:16]};
   end
 
-  // Register the evicted slot, counted one cycle late
+  // Count full and eviction closes one cycle late, off the decision path.
+  // Either close only happens while the slot's arrival hold is still held,
+  // so the count can't reach zero before the late increment lands.
   logic [7:0] victim_slot;
 
   always_comb begin
@@ -445,14 +443,19 @@ module wpk_packer #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      eviction_close <= 1'b0;
+      delayed0_close <= 1'b0;
+      delayed1_close <= 1'b0;
+      count_eviction <= 1'b0;
     end else begin
-      eviction_close <= evict;
+      delayed0_close <= full0 | evict;
+      delayed1_close <= full1;
+      count_eviction <= evict;
     end
   end
 
   always_ff @(posedge clk) begin
-    eviction_slot <= victim_slot;
+    delayed0_slot <= full0 ? slot0 : victim_slot;
+    delayed1_slot <= slot1;
   end
 
   // Events and status
@@ -478,7 +481,5 @@ module wpk_packer #(
       status_contexts_busy <= busy;
     end
   end
-
-  assign count_eviction = eviction_close;
 
 endmodule

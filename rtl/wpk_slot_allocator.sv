@@ -22,14 +22,14 @@ module wpk_slot_allocator (
 
   input  logic         mark0_valid,
   input  logic         mark1_valid,
-  input  logic         full0_close,
-  input  logic         full1_close,
+  input  logic         delayed0_close,
+  input  logic [7:0]   delayed0_slot,
+  input  logic         delayed1_close,
+  input  logic [7:0]   delayed1_slot,
   input  logic         completion0_close,
   input  logic [7:0]   completion0_slot,
   input  logic         completion1_close,
   input  logic [7:0]   completion1_slot,
-  input  logic         eviction_close,
-  input  logic [7:0]   eviction_slot,
   input  logic         retire_valid,
   input  logic [7:0]   retire_slot,
 
@@ -84,38 +84,35 @@ module wpk_slot_allocator (
   logic [255:0] grant_vec;
   logic [255:0] beat0_vec;
   logic [255:0] beat1_vec;
+  logic [255:0] delayed0_vec;
+  logic [255:0] delayed1_vec;
   logic [255:0] completion0_vec;
   logic [255:0] completion1_vec;
-  logic [255:0] eviction_vec;
   logic [255:0] retire_vec;
   logic [255:0] written_vec;
 
   assign grant_vec = grant_valid ? decode(offer_slot_q) : '0;
   assign beat0_vec = decode(beat0_slot);
   assign beat1_vec = decode(beat1_slot);
+  assign delayed0_vec = delayed0_close ? decode(delayed0_slot) : '0;
+  assign delayed1_vec = delayed1_close ? decode(delayed1_slot) : '0;
   assign completion0_vec = completion0_close ? decode(completion0_slot) : '0;
   assign completion1_vec = completion1_close ? decode(completion1_slot) : '0;
-  assign eviction_vec = eviction_close ? decode(eviction_slot) : '0;
   assign retire_vec = retire_valid ? decode(retire_slot) : '0;
   assign written_vec = written_valid ? decode(written_slot) : '0;
 
-  // Update each slot's count in one cycle, carry-select on the late full closes
+  // Update each slot's count in one cycle, from +2 to -2.
+  // One slot takes at most one delayed close and one completion close per cycle.
   for (genvar s = 0; s < 256; s++) begin : g_slot
-    logic              full;
-    logic              early_up;
+    logic              delayed;
+    logic              completion;
     logic              drop;
     logic signed [2:0] step;
-    logic signed [2:0] step_plus;
-    logic [6:0]        sum_low;
-    logic [6:0]        sum_high;
 
-    assign full = (beat0_vec[s] & full0_close) | (beat1_vec[s] & full1_close);
-    assign early_up = completion0_vec[s] | completion1_vec[s] | eviction_vec[s];
+    assign delayed = delayed0_vec[s] | delayed1_vec[s];
+    assign completion = completion0_vec[s] | completion1_vec[s];
     assign drop = hold_q[s] & ~live0_q[s] & ~live1_q[s] & written_q[s];
-    assign step = $signed({2'b00, early_up}) - $signed({2'b00, drop}) - $signed({2'b00, retire_vec[s]});
-    assign step_plus = step + 3'sd1;
-    assign sum_low = count_q[s] + {{4{step[2]}}, step};
-    assign sum_high = count_q[s] + {{4{step_plus[2]}}, step_plus};
+    assign step = $signed({2'b00, delayed}) + $signed({2'b00, completion}) - $signed({2'b00, drop}) - $signed({2'b00, retire_vec[s]});
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -131,7 +128,7 @@ module wpk_slot_allocator (
         hold_q[s] <= 1'b1;
         written_q[s] <= 1'b0;
       end else begin
-        count_q[s] <= full ? sum_high : sum_low;
+        count_q[s] <= count_q[s] + {{4{step[2]}}, step};
         live0_q[s] <= live0_q[s] & ~(beat0_vec[s] & mark0_valid);
         live1_q[s] <= live1_q[s] & ~(beat1_vec[s] & mark1_valid);
         hold_q[s] <= hold_q[s] & ~drop;
