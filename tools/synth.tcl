@@ -74,6 +74,14 @@ if {[llength $gates]} {
 # Read the constraints of the functional mode
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# Count port budgets from the registers' clock edge, as sign-off does
+# Without a latency gatesyn counts them from the clock source and moves them by the depth of its estimated tree.
+set_clock_latency 0 [all_clocks]
+
+# Cut the reset bypass, which test_mode holds off in the functional mode
+# gatesyn applies case analysis only at the port's own loads, so it would time the reset pins through the bypass.
+set_false_path -from [get_ports {rst_n apb_rst_n}] -through [get_nets {*.gate_n *.reset_n}]
+
 # Build the netlist
 set_thread_count $env(SYNTH_THREADS)
 synthesize -effort medium -stages $output/stages
