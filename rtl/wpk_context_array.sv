@@ -41,26 +41,35 @@ module wpk_context_array #(
     position1[write1_position] = 1'b1;
   end
 
-  // Gate every position's clock on its own write
+  // Give each context an even and an odd write bus. Two writes to one
+  // context take consecutive positions, so they never share a parity.
   for (genvar c = 0; c < SIZE; c++) begin : g_context
+    logic [45:0] even_data;
+    logic [45:0] odd_data;
+
+    assign even_data = (context0[c] & ~write0_position[0]) ? write0_data : write1_data;
+    assign odd_data = (context0[c] & write0_position[0]) ? write0_data : write1_data;
+
+    // Gate every position's clock on its own write
     for (genvar p = 0; p < 16; p++) begin : g_position
-      logic        hit0;
-      logic        hit1;
       logic        gated_clk;
       logic [45:0] data_q;
 
-      assign hit0 = context0[c] & position0[p];
-      assign hit1 = context1[c] & position1[p];
-
       wpk_clock_gate u_gate (
         .clk       (clk),
-        .enable    (hit0 | hit1),
+        .enable    ((context0[c] & position0[p]) | (context1[c] & position1[p])),
         .scan_en   (scan_en),
         .gated_clk (gated_clk)
       );
 
-      always_ff @(posedge gated_clk) begin
-        data_q <= hit0 ? write0_data : write1_data;
+      if (p % 2 == 0) begin : g_even
+        always_ff @(posedge gated_clk) begin
+          data_q <= even_data;
+        end
+      end else begin : g_odd
+        always_ff @(posedge gated_clk) begin
+          data_q <= odd_data;
+        end
       end
 
       assign positions[736*c+46*p +: 46] = data_q;
