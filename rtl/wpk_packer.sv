@@ -124,7 +124,8 @@ module wpk_packer #(
   assign quad1 = beat1_valid & beat1_live & nonempty1;
   assign same_slot = slot0 == slot1;
 
-  // Hand-off this cycle frees its contexts
+  // Free contexts, with those handed off this cycle. Port 0 opens the lowest
+  // and port 1 the highest, so both can open one without a second search.
   logic [SIZE-1:0] handoff_first_onehot;
   logic [SIZE-1:0] handoff_second_onehot;
   logic [SIZE-1:0] handoff_vec;
