@@ -47,6 +47,22 @@ puts "place: hold worst slack [format %.1f [sta::worst_slack -min]] ps"
 report_wns
 report_tns
 report_design_area
-report_cell_usage > $reports/place_cells.rpt
+report_cell_usage -verbose > $reports/place_cells.rpt
+
+# Count cells by threshold voltage, taps left out
+set flavours {R 0 L 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
+}
+set logic [tcl::mathop::+ {*}[dict values $flavours]]
+puts [format "place: %d cells, SLVT %.1f%%, LVT %.1f%%, RVT %.1f%%" $logic \
+  [expr {100.0 * [dict get $flavours SL] / $logic}] [expr {100.0 * [dict get $flavours L] / $logic}] \
+  [expr {100.0 * [dict get $flavours R] / $logic}]]
 
 global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
