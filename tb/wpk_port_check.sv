@@ -67,7 +67,9 @@ module wpk_port_check #(
     end
   end
 
+  // Look a picosecond late, as the reset may fall on this very edge
   always @(negedge clk) begin
+    #0.001;
     if (armed && !reset_n && (BLOCK_SENDS ? valid : ready) !== 1'b0) begin
       fail($sformatf("%s is not 0 while the reset is asserted", BLOCK_SENDS ? "valid" : "ready"));
     end

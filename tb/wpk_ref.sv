@@ -53,6 +53,7 @@ package wpk_ref_pkg;
     logic [383:0] planes[SLOTS][8];
     logic [45:0] quads[SLOTS][$];
     int quad_edge[SLOTS][$];
+    int quad_port[SLOTS][$];
     int assigned[SLOTS];
     int live_waves[SLOTS];
     int complete_edge[SLOTS];
@@ -150,6 +151,7 @@ package wpk_ref_pkg;
         end
         quads[s].delete();
         quad_edge[s].delete();
+        quad_port[s].delete();
         assigned[s] = 0;
         live_waves[s] = 0;
         complete_edge[s] = -1;
@@ -221,6 +223,7 @@ package wpk_ref_pkg;
       end
       quads[slot].delete();
       quad_edge[slot].delete();
+      quad_port[slot].delete();
       assigned[slot] = 0;
       live_waves[slot] = 0;
       complete_edge[slot] = -1;
@@ -267,6 +270,7 @@ package wpk_ref_pkg;
         quad = {beat[45:44], coverage, beat[43:30], beat[29:16]};
         quads[slot].push_back(quad);
         quad_edge[slot].push_back(now);
+        quad_port[slot].push_back(port);
         quads_placed++;
       end
       if (beat[54]) begin
@@ -332,8 +336,13 @@ package wpk_ref_pkg;
         quad = image[46*n+32 +: 46];
         if (n < count) begin
           if (quad != quads[slot][first + n]) begin
-            fail($sformatf("wave %0d of slot %0d position %0d holds %h, expected quad %0d of the slot %h",
-                           id, slot, n, quad, first + n, quads[slot][first + n]));
+            string where;
+            where = "not a quad of the slot";
+            for (int k = 0; k < quads[slot].size(); k++) begin
+              if (quads[slot][k] == quad) where = $sformatf("quad %0d, taken on port %0d at cycle %0d", k, quad_port[slot][k], quad_edge[slot][k]);
+            end
+            fail($sformatf("wave %0d of slot %0d position %0d holds %s; expected quad %0d, taken on port %0d at cycle %0d",
+                           id, slot, n, where, first + n, quad_port[slot][first + n], quad_edge[slot][first + n]));
           end
           wave_views[id][quad[45:44]] = 1'b1;
         end else if (quad != 0) begin

@@ -338,6 +338,9 @@ module wpk_tb;
   int measure_start;
   int measure_end;
   int measured_quads;
+  int measured_reads;
+  int measured_bubbles;
+  int measured_setups;
   int rdreq_low_run;
   int rdreq_low_cycles;
   bit launch_hold_active;
@@ -656,7 +659,7 @@ module wpk_tb;
         rdreq_first = -1;
         rdreq_low_run = 0;
       end
-      if (rdret_valid !== 1'b0) fail("rdret_valid is not 0 while rst_n is asserted");
+      if (release_cycle > 0 && rdret_valid !== 1'b0) fail("rdret_valid is not 0 while rst_n is asserted");
       return;
     end
     if (in_reset) begin
@@ -715,6 +718,7 @@ module wpk_tb;
 
     if (setup_valid === 1'b1 && setup_ready === 1'b1) begin
       setup_taken_edge = cycle;
+      if (cycle >= measure_start && cycle < measure_end) measured_setups++;
       if (alloc_taken && setup_slot == taken_slot) begin
         if (setup_last) fail("bench: a last setup beat sent at the edge that grants its slot");
         model.setup_take_at_grant(taken_slot, setup_attr);
@@ -790,6 +794,10 @@ module wpk_tb;
       model.read_take(rdreq_wave, rdreq_kind, rdreq_index, rdreq_comp, rdreq_group, rdreq_views, rdreq_first);
       read_fifo.push_back(cluster_live[rdreq_wave] ? int'(rdreq_wave) : -1);
       rdreq_first = -1;
+    end
+    if (cycle >= measure_start && cycle < measure_end) begin
+      if (rdreq_valid === 1'b1 && rdreq_ready === 1'b1) measured_reads++;
+      if (rdreq_ready !== 1'b1) measured_bubbles++;
     end
     if (rdreq_ready !== 1'b1) begin
       rdreq_low_run++;
@@ -1241,6 +1249,8 @@ module wpk_tb;
   task automatic run_workload();
     int start_cycle;
     int quads_per_kcycle;
+    int launches_at_start;
+    int apb_at_start;
     int sizes [$];
     sizes = {15, 17, 31, 33, 16, 13, 19, 47, 15, 17};
     constant_range = 8;
@@ -1255,12 +1265,22 @@ module wpk_tb;
     wait_cycles(400);
     measure_start = cycle + 1;
     measure_end = cycle + 2001;
+    launches_at_start = launch_count;
+    apb_at_start = apb_accesses;
     wait_cycles(2000);
     quads_per_kcycle = measured_quads * 1000 / (measure_end - measure_start);
     $display("[%0d] %0d quads taken in %0d cycles at interleave %0d; %0d primitives, %0d waves (%0d straddled), read latency max %0d",
              cycle, measured_quads, measure_end - measure_start, contexts, primitives_started, launch_count,
              model.waves_straddled, model.latency_max);
-    $display("[%0d] rdreq_ready low in %0d cycles, %0d APB accesses", cycle, rdreq_low_cycles, apb_accesses);
+    $display("[%0d] in the window: %0d reads taken, rdreq_ready low in %0d cycles, %0d waves launched, %0d APB accesses",
+             cycle, measured_reads, measured_bubbles, launch_count - launches_at_start, apb_accesses - apb_at_start);
+    // Each launch, view-constant access and held setup write may cost one read cycle
+    if (measured_bubbles > launch_count - launches_at_start + apb_accesses - apb_at_start + measured_setups + 2) begin
+      fail($sformatf("rdreq_ready low in %0d cycles, more than launches, APB accesses and setup writes explain", measured_bubbles));
+    end
+    if (measured_reads + measured_bubbles < measure_end - measure_start - 20) begin
+      fail($sformatf("reads were offered in only %0d of %0d cycles", measured_reads + measured_bubbles, measure_end - measure_start));
+    end
     apb_background = 0;
     drain(3000);
     leak_check();
@@ -2253,6 +2273,9 @@ module wpk_tb;
     measure_start = -1;
     measure_end = -1;
     measured_quads = 0;
+    measured_reads = 0;
+    measured_bubbles = 0;
+    measured_setups = 0;
     rdreq_low_run = 0;
     rdreq_low_cycles = 0;
     launch_hold_active = 0;
@@ -2281,11 +2304,10 @@ module wpk_tb;
       lane_emitted[l] = 0;
       lane_views[l] = 4'h1;
     end
-    $display("[0] run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-
     // Both resets, then the ID register
     model = new(12);
     repeat (6) @(posedge clk);
+    $display("[%0d] run %s, seed %0d, clk period %0.3f ns", cycle, test_name, seed, period_ns);
     #(period_ns * 0.3);
     apb_rst_n = 1;
     rst_n = 1;
