@@ -1,3 +1,0 @@
-# Place and route tool
-
-PNR ?= laypnr
