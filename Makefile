@@ -9,9 +9,9 @@ THREADS ?= 8
 all: finish
 
 include tools/tools.mk
-include tb/bench.mk
+-include tb/bench.mk
 include flow/flow.mk
-include model/model.mk
+-include model/model.mk
 
 clean:
 	rm -rf $(BUILD)/wpk $(BUILD)/tb $(BUILD)/signoff

@@ -1,7 +1,7 @@
 // Laon-WPK wave packer
 
 module wpk #(
-  parameter int CONTEXTS = 12
+  parameter int CONTEXTS = 10
 ) (
   input  logic         clk,
   input  logic         rst_n,
