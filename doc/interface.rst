@@ -25,7 +25,7 @@ Ports
 -----
 
 The parameter ``CONTEXTS`` sets how many primitives may interleave at full
-rate. It is 12 in the delivered block.
+rate. It is 10 in the delivered block.
 
 .. list-table:: West edge
    :header-rows: 1

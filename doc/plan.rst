@@ -154,8 +154,8 @@ cycle.
 
 The update is one cycle and takes every combination, from +2 to -2. A slot
 is referenced by its arrival hold, by at most ``CONTEXTS + 1`` contexts, by
-at most ten queued waves and by at most 64 waves in flight, so the count
-never exceeds 88 and a 7-bit count suffices.
+at most 14 queued waves and by at most 64 waves in flight, so even at a
+``CONTEXTS`` of 16 the count never exceeds 96 and a 7-bit count suffices.
 
 Planes written. The flag is set when every accepted beat of the slot up to
 and including the one with ``setup_last`` has been written into its memory.
@@ -170,8 +170,8 @@ Launch
 Closes bunch at full interleave. With ``CONTEXTS`` primitives sent
 round-robin, all contexts can close within ``CONTEXTS / 2`` cycles, two per
 cycle, while the launch port drains one wave per three cycles. The queue
-therefore holds ``CONTEXTS - CONTEXTS / 6`` waves, rounded up: 10 at a
-``CONTEXTS`` of 12. Waves leave in the order in which they closed. The head
+therefore holds ``CONTEXTS - CONTEXTS / 6`` waves, rounded up: 9 at the
+delivered ``CONTEXTS`` of 10, and at most 14 at 16. Waves leave in the order in which they closed. The head
 waits for its slot's planes-written flag and for a free wave ID, and takes
 the wave-map write in a cycle in which no read is accepted.
 
@@ -286,9 +286,10 @@ Sizes
      - about 52,700
 
 At a starting utilization of 56% the core needs about 94,000 um2, or about
-530 x 177 um at 3:1. The cell counts and areas of the first synthesis, and
-the value of ``CONTEXTS`` that they gave, are in the runs record of
-synthesis.
+530 x 177 um at 3:1. ``CONTEXTS`` was planned at 12. The first complete
+synthesis gave 84,520 cells at 12, 81,890 at 10 and 76,696 at 9 (runs record
+of synthesis, commit bd337a8), so the block is built with ``CONTEXTS`` = 10,
+the value nearest the planned 80,000 cells.
 
 Floorplan
 ---------
