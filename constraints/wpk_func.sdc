@@ -78,9 +78,13 @@ if {[llength [get_pins -quiet */SI]]} {
 }
 
 # Asynchronous resets
-# Both resets assert asynchronously and are released through synchronizers. Bound them to one core period
-# so that an assertion reaches the synchronizers within a cycle, and leave hold to the synchronizers.
-set_max_delay -ignore_clock_latency 892 -from [get_ports {rst_n apb_rst_n}]
+# Both resets assert asynchronously and are released through synchronizers, and each also forces its
+# domain's ready and valid outputs low at once. Bound each to one period of its own clock, so that an
+# assertion reaches the synchronizers and the gated outputs, less the output budget, within a cycle of
+# that domain, and leave hold to the synchronizers. The APB outputs carry a 4 ns budget, which one
+# core period could never cover.
+set_max_delay -ignore_clock_latency 892 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 
 # APB handshake between apb_clk and clk
