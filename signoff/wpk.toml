@@ -39,3 +39,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains by the layout flow"
+
+# Clocks, resets and test controls, in every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Functional ports during scan shift keep their functional budgets or more
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
