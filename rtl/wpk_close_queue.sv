@@ -55,22 +55,31 @@ module wpk_close_queue #(
   assign second_context = context_q[head_next];
   assign second_reason = reason_q[head_next];
 
-  // Place each push after the valid ones ahead of it
-  logic [POINTER-1:0] place [PUSHES];
-  logic [COUNT-1:0]   pushes;
-  logic [1:0]         pops;
+  // Count the valid pushes ahead of each push
+  logic [2:0]       ahead [PUSHES];
+  logic [2:0]       pushes;
+  logic [1:0]       pops;
 
   always_comb begin
-    int offset;
-    offset = 0;
-    for (int i = 0; i < PUSHES; i++) begin
-      place[i] = advance(tail_q, offset);
-      offset = offset + int'(push_valid[i]);
+    ahead[0] = '0;
+    for (int i = 1; i < PUSHES; i++) begin
+      ahead[i] = ahead[i-1] + {2'd0, push_valid[i-1]};
     end
-    pushes = COUNT'(offset);
+    pushes = ahead[PUSHES-1] + {2'd0, push_valid[PUSHES-1]};
   end
 
   assign pops = {1'b0, first_valid} + {1'b0, second_valid};
+
+  // Form every possible tail and count ahead of the late push count
+  logic [POINTER-1:0] tail_step [PUSHES+1];
+  logic [COUNT-1:0]   count_step [PUSHES+1];
+
+  always_comb begin
+    for (int n = 0; n <= PUSHES; n++) begin
+      tail_step[n] = advance(tail_q, n);
+      count_step[n] = count_q - COUNT'(pops) + COUNT'(n);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -79,8 +88,8 @@ module wpk_close_queue #(
       count_q <= '0;
     end else begin
       head_q <= advance(head_q, int'(pops));
-      tail_q <= advance(tail_q, int'(pushes));
-      count_q <= count_q + pushes - COUNT'(pops);
+      tail_q <= tail_step[pushes];
+      count_q <= count_step[pushes];
     end
   end
 
@@ -131,11 +140,30 @@ module wpk_close_queue #(
   assign first_onehot = first_onehot_q;
   assign second_onehot = second_onehot_q;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < PUSHES; i++) begin
-      if (push_valid[i]) begin
-        context_q[place[i]] <= push_context[i*INDEX +: INDEX];
-        reason_q[place[i]] <= push_reason[2*i +: 2];
+  // Write each entry from the push whose count ahead matches the entry's
+  // distance from the tail, which is known early in the cycle
+  for (genvar k = 0; k < SIZE; k++) begin : g_entry
+    logic [POINTER-1:0] distance;
+    logic [PUSHES-1:0]  hit;
+    logic [INDEX-1:0]   context_in;
+    logic [1:0]         reason_in;
+
+    assign distance = (POINTER'(k) >= tail_q) ? POINTER'(k) - tail_q : POINTER'(k + SIZE) - tail_q;
+
+    always_comb begin
+      context_in = '0;
+      reason_in = '0;
+      for (int i = 0; i < PUSHES; i++) begin
+        hit[i] = push_valid[i] & (POINTER'(ahead[i]) == distance);
+        context_in = context_in | ({INDEX{hit[i]}} & push_context[i*INDEX +: INDEX]);
+        reason_in = reason_in | ({2{hit[i]}} & push_reason[2*i +: 2]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (|hit) begin
+        context_q[k] <= context_in;
+        reason_q[k] <= reason_in;
       end
     end
   end

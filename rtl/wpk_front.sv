@@ -56,9 +56,13 @@ module wpk_front #(
   logic        beat0_valid;
   logic [63:0] beat0_data;
   logic        beat0_take;
+  logic        beat0_load;
+  logic [3:0]  beat0_load_group;
   logic        beat1_valid;
   logic [63:0] beat1_data;
   logic        beat1_take;
+  logic        beat1_load;
+  logic [3:0]  beat1_load_group;
 
   wpk_quad_port u_quad0 (
     .clk        (clk),
@@ -70,7 +74,9 @@ module wpk_front #(
     .quad_data  (quad0_data),
     .beat_valid (beat0_valid),
     .beat_data  (beat0_data),
-    .beat_take  (beat0_take)
+    .beat_take  (beat0_take),
+    .next_load  (beat0_load),
+    .next_group (beat0_load_group)
   );
 
   wpk_quad_port u_quad1 (
@@ -83,7 +89,9 @@ module wpk_front #(
     .quad_data  (quad1_data),
     .beat_valid (beat1_valid),
     .beat_data  (beat1_data),
-    .beat_take  (beat1_take)
+    .beat_take  (beat1_take),
+    .next_load  (beat1_load),
+    .next_group (beat1_load_group)
   );
 
   // Packer
@@ -329,6 +337,10 @@ module wpk_front #(
     .slot_granted          (slot_granted),
     .beat0_slot            (beat0_data[53:46]),
     .beat1_slot            (beat1_data[53:46]),
+    .beat0_load            (beat0_load),
+    .beat0_load_group      (beat0_load_group),
+    .beat1_load            (beat1_load),
+    .beat1_load_group      (beat1_load_group),
     .beat0_live            (beat0_live),
     .beat0_other_live      (beat0_other_live),
     .beat1_live            (beat1_live),

@@ -40,6 +40,7 @@ module wpk_launch (
 );
 
   logic         sending_q;
+  logic         wave_valid_q;
   logic [1:0]   beat_q;
   logic [5:0]   sending_id_q;
   logic         request_q;
@@ -51,7 +52,7 @@ module wpk_launch (
   logic         wave_first_q;
   logic         wave_last_q;
 
-  assign wave_valid = sending_q & gate_n;
+  assign wave_valid = wave_valid_q & gate_n;
   assign wave_data = wave_data_q;
   assign wave_first = wave_first_q;
   assign wave_last = wave_last_q;
@@ -106,20 +107,24 @@ module wpk_launch (
     end
   end
 
-  // Send three beats
+  // Send three beats. The output valid has its own copy of the sending
+  // register, kept off the queue's read selects to meet the port budget.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sending_q <= 1'b0;
+      wave_valid_q <= 1'b0;
       beat_q <= '0;
       wave_first_q <= 1'b0;
       wave_last_q <= 1'b0;
     end else if (start) begin
       sending_q <= 1'b1;
+      wave_valid_q <= 1'b1;
       beat_q <= 2'd0;
       wave_first_q <= 1'b1;
       wave_last_q <= 1'b0;
     end else if (last_transfer) begin
       sending_q <= 1'b0;
+      wave_valid_q <= 1'b0;
       wave_first_q <= 1'b0;
       wave_last_q <= 1'b0;
     end else if (next_beat) begin

@@ -63,7 +63,6 @@ module wpk_launch_queue #(
     return mask;
   endfunction
 
-  logic [POINTER-1:0] head_q;
   logic [POINTER-1:0] tail_q;
   logic [4:0]         waves_q;
 
@@ -135,29 +134,41 @@ module wpk_launch_queue #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      head_q <= '0;
       tail_q <= '0;
       waves_q <= '0;
     end else begin
-      head_q <= advance(head_q, int'(pop));
       tail_q <= advance(tail_q, int'(pushes));
       waves_q <= waves_q + {3'd0, pushes} - {4'd0, pop};
     end
   end
 
-  // Read beat 1 or 2 of the head
-  logic [POINTER-1:0] next_entry;
-  logic [WIDTH-1:0]   head_entry;
-  logic [WIDTH-1:0]   next_fields;
+  // Keep the head and the entry behind it as one-hot selects
+  logic [ENTRIES-1:0] head_select_q;
+  logic [ENTRIES-1:0] behind_select_q;
+  logic [ENTRIES-1:0] next_select_vec;
 
-  assign next_entry = next_select ? advance(head_q, 1) : head_q;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_select_q <= ENTRIES'(1);
+      behind_select_q <= ENTRIES'(2);
+    end else if (pop) begin
+      head_select_q <= behind_select_q;
+      behind_select_q <= {behind_select_q[ENTRIES-2:0], behind_select_q[ENTRIES-1]};
+    end
+  end
+
+  assign next_select_vec = next_select ? behind_select_q : head_select_q;
+
+  // Read beat 1 or 2 of the head, and the next wave to start
+  logic [WIDTH-1:0] head_entry;
+  logic [WIDTH-1:0] next_fields;
 
   always_comb begin
     head_entry = '0;
     next_fields = '0;
     for (int k = 0; k < ENTRIES; k++) begin
-      head_entry = head_entry | ({WIDTH{head_q == POINTER'(k)}} & entries[WIDTH*k +: WIDTH]);
-      next_fields = next_fields | ({WIDTH{next_entry == POINTER'(k)}} & entries[WIDTH*k +: WIDTH]);
+      head_entry = head_entry | ({WIDTH{head_select_q[k]}} & entries[WIDTH*k +: WIDTH]);
+      next_fields = next_fields | ({WIDTH{next_select_vec[k]}} & entries[WIDTH*k +: WIDTH]);
     end
   end
 

@@ -300,15 +300,19 @@ module wpk_packer #(
   end
 
   for (genvar c = 0; c < SIZE; c++) begin : g_context
-    logic [1:0] added;
+    logic [4:0] fill_plus1;
+    logic [4:0] fill_plus2;
 
-    assign added = {1'b0, written0[c]} + {1'b0, written1[c]};
+    assign fill_plus1 = fill_q[c] + 5'd1;
+    assign fill_plus2 = fill_q[c] + 5'd2;
 
     always_ff @(posedge clk) begin
       if (fresh0_vec[c] | fresh1_vec[c]) begin
-        fill_q[c] <= {3'd0, added};
-      end else if (open_q[c]) begin
-        fill_q[c] <= fill_q[c] + {3'd0, added};
+        fill_q[c] <= (written0[c] & written1[c]) ? 5'd2 : 5'd1;
+      end else if (written0[c] & written1[c]) begin
+        fill_q[c] <= fill_plus2;
+      end else if (written0[c] | written1[c]) begin
+        fill_q[c] <= fill_plus1;
       end
     end
 
@@ -432,32 +436,42 @@ module wpk_packer #(
 
   // Count full and eviction closes one cycle late, off the decision path.
   // Either close only happens while the slot's arrival hold is still held,
-  // so the count can't reach zero before the late increment lands.
-  logic [7:0] victim_slot;
+  // so the count can't reach zero before the late increment lands. The
+  // victim keeps its slot through the next cycle, even if it is reopened.
+  logic            full0_q;
+  logic            evict_q;
+  logic [7:0]      slot0_q;
+  logic [SIZE-1:0] victim_q;
+  logic [7:0]      victim_slot;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      full0_q <= 1'b0;
+      evict_q <= 1'b0;
+      delayed1_close <= 1'b0;
+    end else begin
+      full0_q <= full0;
+      evict_q <= evict;
+      delayed1_close <= full1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot0_q <= slot0;
+    victim_q <= victim;
+    delayed1_slot <= slot1;
+  end
 
   always_comb begin
     victim_slot = '0;
     for (int c = 0; c < SIZE; c++) begin
-      victim_slot = victim_slot | ({8{victim[c]}} & slot_q[c]);
+      victim_slot = victim_slot | ({8{victim_q[c]}} & slot_q[c]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      delayed0_close <= 1'b0;
-      delayed1_close <= 1'b0;
-      count_eviction <= 1'b0;
-    end else begin
-      delayed0_close <= full0 | evict;
-      delayed1_close <= full1;
-      count_eviction <= evict;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    delayed0_slot <= full0 ? slot0 : victim_slot;
-    delayed1_slot <= slot1;
-  end
+  assign delayed0_close = full0_q | evict_q;
+  assign delayed0_slot = full0_q ? slot0_q : victim_slot;
+  assign count_eviction = evict_q;
 
   // Events and status
   logic [4:0] busy;

@@ -12,7 +12,9 @@ module wpk_quad_port (
 
   output logic        beat_valid,
   output logic [63:0] beat_data,
-  input  logic        beat_take
+  input  logic        beat_take,
+  output logic        next_load,
+  output logic [3:0]  next_group
 );
 
   logic        ready_q;
@@ -35,6 +37,8 @@ module wpk_quad_port (
   assign head_free = ~head_valid_q | beat_take;
   assign head_load = head_free & (skid_valid_q | accept);
   assign skid_load = accept & ~head_free;
+  assign next_load = head_load;
+  assign next_group = skid_valid_q ? skid_q[53:50] : quad_data[53:50];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

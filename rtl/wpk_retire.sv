@@ -75,15 +75,30 @@ module wpk_retire (
     stage_wave_q <= retire_wave;
   end
 
-  // Drop the slot's reference one cycle later from the register copy
+  // Look the slot up in the register copy, and drop its reference a cycle later
+  logic       release_q;
+  logic [7:0] release_slot_q;
+
   always_ff @(posedge clk) begin
     if (copy_write) begin
       slot_q[copy_id] <= copy_slot;
     end
   end
 
-  assign slot_release = stage_valid_q & stage_hit_q;
-  assign slot_release_slot = slot_q[stage_wave_q];
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      release_q <= 1'b0;
+    end else begin
+      release_q <= stage_valid_q & stage_hit_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_slot_q <= slot_q[stage_wave_q];
+  end
+
+  assign slot_release = release_q;
+  assign slot_release_slot = release_slot_q;
   assign error_retire_wave = stage_valid_q & ~stage_hit_q;
 
   // Give out the lowest free ID
@@ -98,20 +113,37 @@ module wpk_retire (
 
   assign id_available = |free_q;
 
-  // Count the IDs in use
+  // Count the IDs in use in two registered steps
+  logic [3:0] group_held [8];
+  logic [3:0] group_held_q [8];
   logic [6:0] held;
 
   always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_held[g] = '0;
+      for (int w = 0; w < 8; w++) begin
+        group_held[g] = group_held[g] + {3'd0, ~free_q[8*g+w]};
+      end
+    end
+  end
+
+  always_comb begin
     held = '0;
-    for (int w = 0; w < 64; w++) begin
-      held = held + {6'd0, ~free_q[w]};
+    for (int g = 0; g < 8; g++) begin
+      held = held + {3'd0, group_held_q[g]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      for (int g = 0; g < 8; g++) begin
+        group_held_q[g] <= '0;
+      end
       status_waves_held <= '0;
     end else begin
+      for (int g = 0; g < 8; g++) begin
+        group_held_q[g] <= group_held[g];
+      end
       status_waves_held <= held;
     end
   end

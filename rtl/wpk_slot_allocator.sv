@@ -15,6 +15,10 @@ module wpk_slot_allocator (
 
   input  logic [7:0]   beat0_slot,
   input  logic [7:0]   beat1_slot,
+  input  logic         beat0_load,
+  input  logic [3:0]   beat0_load_group,
+  input  logic         beat1_load,
+  input  logic [3:0]   beat1_load_group,
   output logic         beat0_live,
   output logic         beat0_other_live,
   output logic         beat1_live,
@@ -65,6 +69,8 @@ module wpk_slot_allocator (
   logic [6:0]   count_q [256];
   logic [255:0] live0_q;
   logic [255:0] live1_q;
+  logic [255:0] live0_next;
+  logic [255:0] live1_next;
   logic [255:0] hold_q;
   logic [255:0] written_q;
 
@@ -80,10 +86,42 @@ module wpk_slot_allocator (
   assign grant_valid = alloc_valid & alloc_ready;
   assign grant_slot = offer_slot_q;
 
+  // Register the marks and completion closes before they reach the slots.
+  // The hold drop then follows the completion close in the same update.
+  logic       mark0_q;
+  logic [7:0] mark0_slot_q;
+  logic       mark1_q;
+  logic [7:0] mark1_slot_q;
+  logic       completion0_q;
+  logic [7:0] completion0_slot_q;
+  logic       completion1_q;
+  logic [7:0] completion1_slot_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      mark0_q <= 1'b0;
+      mark1_q <= 1'b0;
+      completion0_q <= 1'b0;
+      completion1_q <= 1'b0;
+    end else begin
+      mark0_q <= mark0_valid;
+      mark1_q <= mark1_valid;
+      completion0_q <= completion0_close;
+      completion1_q <= completion1_close;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mark0_slot_q <= beat0_slot;
+    mark1_slot_q <= beat1_slot;
+    completion0_slot_q <= completion0_slot;
+    completion1_slot_q <= completion1_slot;
+  end
+
   // Decode every event's slot
   logic [255:0] grant_vec;
-  logic [255:0] beat0_vec;
-  logic [255:0] beat1_vec;
+  logic [255:0] mark0_vec;
+  logic [255:0] mark1_vec;
   logic [255:0] delayed0_vec;
   logic [255:0] delayed1_vec;
   logic [255:0] completion0_vec;
@@ -92,12 +130,12 @@ module wpk_slot_allocator (
   logic [255:0] written_vec;
 
   assign grant_vec = grant_valid ? decode(offer_slot_q) : '0;
-  assign beat0_vec = decode(beat0_slot);
-  assign beat1_vec = decode(beat1_slot);
+  assign mark0_vec = mark0_q ? decode(mark0_slot_q) : '0;
+  assign mark1_vec = mark1_q ? decode(mark1_slot_q) : '0;
   assign delayed0_vec = delayed0_close ? decode(delayed0_slot) : '0;
   assign delayed1_vec = delayed1_close ? decode(delayed1_slot) : '0;
-  assign completion0_vec = completion0_close ? decode(completion0_slot) : '0;
-  assign completion1_vec = completion1_close ? decode(completion1_slot) : '0;
+  assign completion0_vec = completion0_q ? decode(completion0_slot_q) : '0;
+  assign completion1_vec = completion1_q ? decode(completion1_slot_q) : '0;
   assign retire_vec = retire_valid ? decode(retire_slot) : '0;
   assign written_vec = written_valid ? decode(written_slot) : '0;
 
@@ -114,23 +152,30 @@ module wpk_slot_allocator (
     assign drop = hold_q[s] & ~live0_q[s] & ~live1_q[s] & written_q[s];
     assign step = $signed({2'b00, delayed}) + $signed({2'b00, completion}) - $signed({2'b00, drop}) - $signed({2'b00, retire_vec[s]});
 
+    assign live0_next[s] = grant_vec[s] | (live0_q[s] & ~mark0_vec[s]);
+    assign live1_next[s] = grant_vec[s] | (live1_q[s] & ~mark1_vec[s]);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        live0_q[s] <= 1'b0;
+        live1_q[s] <= 1'b0;
+      end else begin
+        live0_q[s] <= live0_next[s];
+        live1_q[s] <= live1_next[s];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         count_q[s] <= '0;
-        live0_q[s] <= 1'b0;
-        live1_q[s] <= 1'b0;
         hold_q[s] <= 1'b0;
         written_q[s] <= 1'b0;
       end else if (grant_vec[s]) begin
         count_q[s] <= 7'd1;
-        live0_q[s] <= 1'b1;
-        live1_q[s] <= 1'b1;
         hold_q[s] <= 1'b1;
         written_q[s] <= 1'b0;
       end else begin
         count_q[s] <= count_q[s] + {{4{step[2]}}, step};
-        live0_q[s] <= live0_q[s] & ~(beat0_vec[s] & mark0_valid);
-        live1_q[s] <= live1_q[s] & ~(beat1_vec[s] & mark1_valid);
         hold_q[s] <= hold_q[s] & ~drop;
         written_q[s] <= written_q[s] | written_vec[s];
       end
@@ -139,14 +184,26 @@ module wpk_slot_allocator (
     assign slot_granted[s] = |count_q[s];
   end
 
-  // Look up the beats' slots and the launch head's planes
-  assign beat0_live = live0_q[beat0_slot];
-  assign beat0_other_live = live1_q[beat0_slot];
-  assign beat1_live = live1_q[beat1_slot];
-  assign beat1_other_live = live0_q[beat1_slot];
+  // Keep the sixteen live bits around each head beat's slot in a register,
+  // taken from the next live values for the beat that the head holds next.
+  // The decision then needs only a 16:1 select and last cycle's marks.
+  logic [15:0] own0_group_q;
+  logic [15:0] own1_group_q;
+
+  always_ff @(posedge clk) begin
+    own0_group_q <= beat0_load ? live0_next[16*beat0_load_group +: 16] : live0_next[16*beat0_slot[7:4] +: 16];
+    own1_group_q <= beat1_load ? live1_next[16*beat1_load_group +: 16] : live1_next[16*beat1_slot[7:4] +: 16];
+  end
+
+  assign beat0_live = own0_group_q[beat0_slot[3:0]] & ~(mark0_q & (mark0_slot_q == beat0_slot));
+  assign beat1_live = own1_group_q[beat1_slot[3:0]] & ~(mark1_q & (mark1_slot_q == beat1_slot));
+  assign beat0_other_live = live1_q[beat0_slot] & ~(mark1_q & (mark1_slot_q == beat0_slot));
+  assign beat1_other_live = live0_q[beat1_slot] & ~(mark0_q & (mark0_slot_q == beat1_slot));
   assign launch_planes_written = written_q[launch_slot];
 
-  // Find the lowest free slot not yet offered
+  // Find the lowest free slot not yet offered. Offered slots are kept in a
+  // registered mask, so no decoder of the offer sits ahead of the search.
+  logic [255:0] reserved_q;
   logic [255:0] candidates;
   logic [15:0]  group_any;
   logic [3:0]   group_low [16];
@@ -154,7 +211,7 @@ module wpk_slot_allocator (
   logic         candidate_valid;
   logic [7:0]   candidate;
 
-  assign candidates = ~slot_granted & ~(offer_valid_q ? decode(offer_slot_q) : '0) & ~(spare_valid_q ? decode(spare_slot_q) : '0);
+  assign candidates = ~slot_granted & ~reserved_q;
 
   for (genvar g = 0; g < 16; g++) begin : g_group
     assign group_any[g] = |candidates[16*g +: 16];
@@ -167,6 +224,17 @@ module wpk_slot_allocator (
 
   // Keep one slot offered and one more ready behind it
   logic offer_valid_next;
+  logic candidate_taken;
+
+  assign candidate_taken = candidate_valid & (grant_valid | ~offer_valid_q | ~spare_valid_q);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reserved_q <= '0;
+    end else begin
+      reserved_q <= (reserved_q & ~grant_vec) | (candidate_taken ? decode(candidate) : '0);
+    end
+  end
 
   always_comb begin
     if (grant_valid) begin
