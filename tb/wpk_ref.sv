@@ -244,17 +244,6 @@ package wpk_ref_pkg;
       end
     endfunction
 
-    // Setup beat taken at the edge that grants its slot: the block may
-    // take it as either side of the grant, so its attribute is unknown.
-    function void setup_take_at_grant(int slot, int attr);
-      attr_known[slot][attr] = 0;
-      error_maybe[ERROR_SETUP_SLOT] = 1;
-    endfunction
-
-    function void quad_take_at_grant(int slot);
-      error_maybe[ERROR_QUAD_SLOT] = 1;
-    endfunction
-
     function void quad_take(int port, logic [63:0] beat);
       int slot;
       logic [15:0] coverage;
@@ -454,7 +443,6 @@ package wpk_ref_pkg;
           fail($sformatf("read of wave %0d whose slot %0d has a new owner", wave, slot));
         end
         if (kind == 0) begin
-          if (index[6:3] != 0) fail("bench issued an attribute read with index bits [6:3] set");
           if (attr_known[slot][index[2:0]]) begin
             r.data[383:0] = planes[slot][index[2:0]];
           end else begin

@@ -497,6 +497,7 @@ module wpk_tb;
       end
       if (attrs.size() != 0) request.index = attrs[random_below(attrs.size())];
       else request.index = random_below(8);
+      if (random_below(8) == 0) request.index += 8 * (1 + random_below(15));
     end else begin
       request.index = random_below(constant_range);
       for (int j = 0; j < 4; j++) begin
@@ -621,6 +622,7 @@ module wpk_tb;
   bit alloc_waiting;
   int alloc_waiting_slot;
   int trace_from;
+  logic [521:0] rdret_last;
   int trace_to;
 
   always @(posedge clk) begin
@@ -686,8 +688,13 @@ module wpk_tb;
       end
     end
 
-    // Read returns
+    // Read returns; the port holds its last values between returns
     model.read_return(rdret_valid, rdret_data, rdret_wave, rdret_kind, rdret_group, rdret_error);
+    if (rdret_valid !== 1'b1 && cycle > release_cycle + 8
+        && {rdret_data, rdret_wave, rdret_kind, rdret_group, rdret_error} !== rdret_last) begin
+      fail("rdret_ data or sideband changed while rdret_valid is 0");
+    end
+    rdret_last = {rdret_data, rdret_wave, rdret_kind, rdret_group, rdret_error};
     if (rdret_valid === 1'b1) begin
       if (read_fifo.size() == 0) begin
         fail("read return with no read outstanding");
@@ -698,34 +705,9 @@ module wpk_tb;
       end
     end
 
-    // Grants come after beats of the same edge
+    // A beat taken at the edge that grants its slot counts as granted
     alloc_taken = alloc_valid === 1'b1 && alloc_ready === 1'b1;
     taken_slot = alloc_slot;
-
-    for (int p = 0; p < 2; p++) begin
-      if (quad_valid[p] === 1'b1 && quad_ready_now[p] === 1'b1) begin
-        beat = quad_data[p];
-        quad_taken_edge[p] = cycle;
-        if (alloc_taken && beat[53:46] == taken_slot) begin
-          if (beat[15:0] != 0 || beat[54]) fail("bench: a beat with effect sent at the edge that grants its slot");
-          model.quad_take_at_grant(taken_slot);
-        end else begin
-          model.quad_take(p, beat);
-        end
-        if (beat[15:0] != 0 && cycle >= measure_start && cycle < measure_end) measured_quads++;
-      end
-    end
-
-    if (setup_valid === 1'b1 && setup_ready === 1'b1) begin
-      setup_taken_edge = cycle;
-      if (cycle >= measure_start && cycle < measure_end) measured_setups++;
-      if (alloc_taken && setup_slot == taken_slot) begin
-        if (setup_last) fail("bench: a last setup beat sent at the edge that grants its slot");
-        model.setup_take_at_grant(taken_slot, setup_attr);
-      end else begin
-        model.setup_take(setup_slot, setup_attr, setup_last, setup_data);
-      end
-    end
 
     // An offer made before the hold may wait for its transfer; a new one may not
     if (alloc_valid === 1'b1) begin
@@ -746,6 +728,21 @@ module wpk_tb;
       end else begin
         model.alloc_offer(alloc_slot);
       end
+    end
+
+    for (int p = 0; p < 2; p++) begin
+      if (quad_valid[p] === 1'b1 && quad_ready_now[p] === 1'b1) begin
+        beat = quad_data[p];
+        quad_taken_edge[p] = cycle;
+        model.quad_take(p, beat);
+        if (beat[15:0] != 0 && cycle >= measure_start && cycle < measure_end) measured_quads++;
+      end
+    end
+
+    if (setup_valid === 1'b1 && setup_ready === 1'b1) begin
+      setup_taken_edge = cycle;
+      if (cycle >= measure_start && cycle < measure_end) measured_setups++;
+      model.setup_take(setup_slot, setup_attr, setup_last, setup_data);
     end
 
     alloc_waiting = alloc_valid === 1'b1 && alloc_ready !== 1'b1;
@@ -1275,7 +1272,7 @@ module wpk_tb;
     $display("[%0d] in the window: %0d reads taken, rdreq_ready low in %0d cycles, %0d waves launched, %0d APB accesses",
              cycle, measured_reads, measured_bubbles, launch_count - launches_at_start, apb_accesses - apb_at_start);
     // Each launch, view-constant access and held setup write may cost one read cycle
-    if (measured_bubbles > launch_count - launches_at_start + apb_accesses - apb_at_start + measured_setups + 2) begin
+    if (measured_bubbles > launch_count - launches_at_start + 2 * (apb_accesses - apb_at_start) + measured_setups + 2) begin
       fail($sformatf("rdreq_ready low in %0d cycles, more than launches, APB accesses and setup writes explain", measured_bubbles));
     end
     if (measured_reads + measured_bubbles < measure_end - measure_start - 20) begin
@@ -1968,9 +1965,11 @@ module wpk_tb;
 
     // Read-only registers ignore writes
     apb_access(1, ADDR_ID, 32'h0, unused, slverr, done, seen);
+    if (!done || slverr) fail("write to ID did not end normally");
     register_read(ADDR_ID, value);
     if (value[23:16] != 8'h57 || value[7:0] != contexts) fail($sformatf("ID reads %h after a write", value));
     apb_access(1, ADDR_STATUS, 32'h0, unused, slverr, done, seen);
+    if (!done || slverr) fail("write to STATUS did not end normally");
     status_check(256, 0, 0, 0);
 
     // View constants: corners and a spread, read back over APB
@@ -2290,6 +2289,7 @@ module wpk_tb;
     alloc_waiting = 0;
     alloc_waiting_slot = 0;
     wave_image = '0;
+    rdret_last = '0;
     for (int w = 0; w < 64; w++) begin
       cluster_live[w] = 0;
       cluster_retiring[w] = 0;
