@@ -1,24 +1,23 @@
 // Context array
 
 module wpk_context_array #(
-  parameter int SIZE = 13,
-  parameter int INDEX = 4
+  parameter int SIZE = 13
 ) (
   input  logic             clk,
   input  logic             scan_en,
 
   input  logic             write0_valid,
-  input  logic [INDEX-1:0] write0_context,
+  input  logic [SIZE-1:0]  write0_select,
   input  logic [3:0]       write0_position,
   input  logic [45:0]      write0_data,
   input  logic             write1_valid,
-  input  logic [INDEX-1:0] write1_context,
+  input  logic [SIZE-1:0]  write1_select,
   input  logic [3:0]       write1_position,
   input  logic [45:0]      write1_data,
 
-  input  logic [INDEX-1:0] read_even_context,
+  input  logic [SIZE-1:0]  read_even_select,
   output logic [735:0]     read_even_data,
-  input  logic [INDEX-1:0] read_odd_context,
+  input  logic [SIZE-1:0]  read_odd_select,
   output logic [735:0]     read_odd_data
 );
 
@@ -31,12 +30,10 @@ module wpk_context_array #(
   logic [15:0]     position1;
 
   always_comb begin
-    context0 = '0;
-    context1 = '0;
+    context0 = write0_valid ? write0_select : '0;
+    context1 = write1_valid ? write1_select : '0;
     position0 = '0;
     position1 = '0;
-    context0[write0_context] = write0_valid;
-    context1[write1_context] = write1_valid;
     position0[write0_position] = 1'b1;
     position1[write1_position] = 1'b1;
   end
@@ -84,8 +81,8 @@ module wpk_context_array #(
     stored_even = '0;
     stored_odd = '0;
     for (int c = 0; c < SIZE; c++) begin
-      stored_even = stored_even | ({736{read_even_context == INDEX'(c)}} & positions[736*c +: 736]);
-      stored_odd = stored_odd | ({736{read_odd_context == INDEX'(c)}} & positions[736*c +: 736]);
+      stored_even = stored_even | ({736{read_even_select[c]}} & positions[736*c +: 736]);
+      stored_odd = stored_odd | ({736{read_odd_select[c]}} & positions[736*c +: 736]);
     end
   end
 
@@ -95,10 +92,10 @@ module wpk_context_array #(
     logic odd0;
     logic odd1;
 
-    assign even0 = write0_valid & (write0_context == read_even_context) & (write0_position == 4'(p));
-    assign even1 = write1_valid & (write1_context == read_even_context) & (write1_position == 4'(p));
-    assign odd0 = write0_valid & (write0_context == read_odd_context) & (write0_position == 4'(p));
-    assign odd1 = write1_valid & (write1_context == read_odd_context) & (write1_position == 4'(p));
+    assign even0 = |(context0 & read_even_select) & (write0_position == 4'(p));
+    assign even1 = |(context1 & read_even_select) & (write1_position == 4'(p));
+    assign odd0 = |(context0 & read_odd_select) & (write0_position == 4'(p));
+    assign odd1 = |(context1 & read_odd_select) & (write1_position == 4'(p));
 
     always_comb begin
       if (even0) begin

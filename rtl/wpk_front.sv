@@ -49,7 +49,6 @@ module wpk_front #(
 );
 
   localparam int SIZE = CONTEXTS + 1;
-  localparam int INDEX = $clog2(SIZE);
   localparam int DEPTH = (5 * CONTEXTS + 5) / 6;
 
   // Quad ports
@@ -112,21 +111,21 @@ module wpk_front #(
   logic             queue_room_one;
   logic             queue_room_two;
   logic             handoff_first_valid;
-  logic [INDEX-1:0] handoff_first_context;
+  logic [SIZE-1:0]  handoff_first_select;
   logic [1:0]       handoff_first_reason;
   logic [7:0]       handoff_first_slot;
   logic [4:0]       handoff_first_fill;
   logic             handoff_second_valid;
-  logic [INDEX-1:0] handoff_second_context;
+  logic [SIZE-1:0]  handoff_second_select;
   logic [1:0]       handoff_second_reason;
   logic [7:0]       handoff_second_slot;
   logic [4:0]       handoff_second_fill;
   logic             write0_valid;
-  logic [INDEX-1:0] write0_context;
+  logic [SIZE-1:0]  write0_select;
   logic [3:0]       write0_position;
   logic [45:0]      write0_data;
   logic             write1_valid;
-  logic [INDEX-1:0] write1_context;
+  logic [SIZE-1:0]  write1_select;
   logic [3:0]       write1_position;
   logic [45:0]      write1_data;
 
@@ -158,21 +157,21 @@ module wpk_front #(
     .queue_room_one         (queue_room_one),
     .queue_room_two         (queue_room_two),
     .handoff_first_valid    (handoff_first_valid),
-    .handoff_first_context  (handoff_first_context),
+    .handoff_first_select   (handoff_first_select),
     .handoff_first_reason   (handoff_first_reason),
     .handoff_first_slot     (handoff_first_slot),
     .handoff_first_fill     (handoff_first_fill),
     .handoff_second_valid   (handoff_second_valid),
-    .handoff_second_context (handoff_second_context),
+    .handoff_second_select  (handoff_second_select),
     .handoff_second_reason  (handoff_second_reason),
     .handoff_second_slot    (handoff_second_slot),
     .handoff_second_fill    (handoff_second_fill),
     .write0_valid           (write0_valid),
-    .write0_context         (write0_context),
+    .write0_select          (write0_select),
     .write0_position        (write0_position),
     .write0_data            (write0_data),
     .write1_valid           (write1_valid),
-    .write1_context         (write1_context),
+    .write1_select          (write1_select),
     .write1_position        (write1_position),
     .write1_data            (write1_data),
     .count_quads            (count_quads),
@@ -183,28 +182,27 @@ module wpk_front #(
   );
 
   // Context array
-  logic [INDEX-1:0] read_even_context;
+  logic [SIZE-1:0]  read_even_select;
   logic [735:0]     read_even_data;
-  logic [INDEX-1:0] read_odd_context;
+  logic [SIZE-1:0]  read_odd_select;
   logic [735:0]     read_odd_data;
 
   wpk_context_array #(
-    .SIZE  (SIZE),
-    .INDEX (INDEX)
+    .SIZE (SIZE)
   ) u_context_array (
     .clk               (clk),
     .scan_en           (scan_en),
     .write0_valid      (write0_valid),
-    .write0_context    (write0_context),
+    .write0_select     (write0_select),
     .write0_position   (write0_position),
     .write0_data       (write0_data),
     .write1_valid      (write1_valid),
-    .write1_context    (write1_context),
+    .write1_select     (write1_select),
     .write1_position   (write1_position),
     .write1_data       (write1_data),
-    .read_even_context (read_even_context),
+    .read_even_select  (read_even_select),
     .read_even_data    (read_even_data),
-    .read_odd_context  (read_odd_context),
+    .read_odd_select   (read_odd_select),
     .read_odd_data     (read_odd_data)
   );
 
@@ -221,26 +219,26 @@ module wpk_front #(
 
   wpk_launch_queue #(
     .DEPTH (DEPTH),
-    .INDEX (INDEX)
+    .SIZE  (SIZE)
   ) u_launch_queue (
     .clk               (clk),
     .reset_n           (reset_n),
     .scan_en           (scan_en),
     .first_valid       (handoff_first_valid),
-    .first_context     (handoff_first_context),
+    .first_select      (handoff_first_select),
     .first_reason      (handoff_first_reason),
     .first_slot        (handoff_first_slot),
     .first_fill        (handoff_first_fill),
     .second_valid      (handoff_second_valid),
-    .second_context    (handoff_second_context),
+    .second_select     (handoff_second_select),
     .second_reason     (handoff_second_reason),
     .second_slot       (handoff_second_slot),
     .second_fill       (handoff_second_fill),
     .room_one          (queue_room_one),
     .room_two          (queue_room_two),
-    .read_even_context (read_even_context),
+    .read_even_select  (read_even_select),
     .read_even_data    (read_even_data),
-    .read_odd_context  (read_odd_context),
+    .read_odd_select   (read_odd_select),
     .read_odd_data     (read_odd_data),
     .pop               (queue_pop),
     .head_beat         (queue_head_beat),
@@ -311,6 +309,7 @@ module wpk_front #(
     .id_available      (id_available),
     .id_next           (id_next),
     .id_take           (id_take),
+    .id_take_wave      (map_write_wave),
     .copy_write        (map_written),
     .copy_id           (map_write_wave),
     .copy_slot         (map_write_entry[7:0]),

@@ -75,15 +75,17 @@ module wpk_launch (
   assign queue_pop = last_transfer;
   assign prepare = ~request_q & ~pending_q & queue_next_present & planes_written & id_available & ~launch_hold;
   assign start = pending_q & ~launch_hold & (~sending_q | last_transfer);
-  assign id_take = prepare;
   assign map_written = request_q & map_write_grant;
 
-  // Take an ID and ask for the wave-map write
+  // Take an ID and ask for the wave-map write. The ID leaves the free set
+  // a cycle later, while the request itself keeps the next prepare off.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       request_q <= 1'b0;
       pending_q <= 1'b0;
+      id_take <= 1'b0;
     end else begin
+      id_take <= prepare;
       if (prepare) begin
         request_q <= 1'b1;
       end else if (map_write_grant) begin

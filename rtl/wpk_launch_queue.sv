@@ -2,28 +2,28 @@
 
 module wpk_launch_queue #(
   parameter int DEPTH = 10,
-  parameter int INDEX = 4
+  parameter int SIZE = 13
 ) (
   input  logic             clk,
   input  logic             reset_n,
   input  logic             scan_en,
 
   input  logic             first_valid,
-  input  logic [INDEX-1:0] first_context,
+  input  logic [SIZE-1:0]  first_select,
   input  logic [1:0]       first_reason,
   input  logic [7:0]       first_slot,
   input  logic [4:0]       first_fill,
   input  logic             second_valid,
-  input  logic [INDEX-1:0] second_context,
+  input  logic [SIZE-1:0]  second_select,
   input  logic [1:0]       second_reason,
   input  logic [7:0]       second_slot,
   input  logic [4:0]       second_fill,
   output logic             room_one,
   output logic             room_two,
 
-  output logic [INDEX-1:0] read_even_context,
+  output logic [SIZE-1:0]  read_even_select,
   input  logic [735:0]     read_even_data,
-  output logic [INDEX-1:0] read_odd_context,
+  output logic [SIZE-1:0]  read_odd_select,
   input  logic [735:0]     read_odd_data,
 
   input  logic             pop,
@@ -86,8 +86,8 @@ module wpk_launch_queue #(
   assign odd_valid = tail_odd ? first_valid : second_valid;
   assign even_entry = tail_odd ? advance(tail_q, 1) : tail_q;
   assign odd_entry = tail_odd ? tail_q : advance(tail_q, 1);
-  assign read_even_context = tail_odd ? second_context : first_context;
-  assign read_odd_context = tail_odd ? first_context : second_context;
+  assign read_even_select = tail_odd ? second_select : first_select;
+  assign read_odd_select = tail_odd ? first_select : second_select;
   assign even_fields = tail_odd ? {second_reason, second_fill, second_slot} : {first_reason, first_fill, first_slot};
   assign odd_fields = tail_odd ? {first_reason, first_fill, first_slot} : {second_reason, second_fill, second_slot};
   assign even_bus = {read_even_data, even_fields};

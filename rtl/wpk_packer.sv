@@ -33,22 +33,22 @@ module wpk_packer #(
   input  logic             queue_room_one,
   input  logic             queue_room_two,
   output logic             handoff_first_valid,
-  output logic [INDEX-1:0] handoff_first_context,
+  output logic [SIZE-1:0]  handoff_first_select,
   output logic [1:0]       handoff_first_reason,
   output logic [7:0]       handoff_first_slot,
   output logic [4:0]       handoff_first_fill,
   output logic             handoff_second_valid,
-  output logic [INDEX-1:0] handoff_second_context,
+  output logic [SIZE-1:0]  handoff_second_select,
   output logic [1:0]       handoff_second_reason,
   output logic [7:0]       handoff_second_slot,
   output logic [4:0]       handoff_second_fill,
 
   output logic             write0_valid,
-  output logic [INDEX-1:0] write0_context,
+  output logic [SIZE-1:0]  write0_select,
   output logic [3:0]       write0_position,
   output logic [45:0]      write0_data,
   output logic             write1_valid,
-  output logic [INDEX-1:0] write1_context,
+  output logic [SIZE-1:0]  write1_select,
   output logic [3:0]       write1_position,
   output logic [45:0]      write1_data,
 
@@ -126,16 +126,16 @@ module wpk_packer #(
 
   // Free contexts, with those handed off this cycle. Port 0 opens the lowest
   // and port 1 the highest, so both can open one without a second search.
-  logic [SIZE-1:0] handoff_first_onehot;
-  logic [SIZE-1:0] handoff_second_onehot;
-  logic [SIZE-1:0] handoff_vec;
+  logic [INDEX-1:0] handoff_first_context;
+  logic [INDEX-1:0] handoff_second_context;
+  logic [SIZE-1:0]  handoff_vec;
   logic [SIZE-1:0] free_vec;
   logic [SIZE-1:0] low_free;
   logic [SIZE-1:0] high_free;
   logic            any_free;
   logic            two_free;
 
-  assign handoff_vec = (handoff_first_valid ? handoff_first_onehot : '0) | (handoff_second_valid ? handoff_second_onehot : '0);
+  assign handoff_vec = (handoff_first_valid ? handoff_first_select : '0) | (handoff_second_valid ? handoff_second_select : '0);
   assign free_vec = ~open_q & (~closed_q | handoff_vec);
   assign low_free = free_vec & (~free_vec + SIZE'(1));
   assign high_free = highest(free_vec);
@@ -402,11 +402,11 @@ module wpk_packer #(
     .first_valid    (handoff_first_valid),
     .first_context  (handoff_first_context),
     .first_reason   (handoff_first_reason),
-    .first_onehot   (handoff_first_onehot),
+    .first_onehot   (handoff_first_select),
     .second_valid   (handoff_second_valid),
     .second_context (handoff_second_context),
     .second_reason  (handoff_second_reason),
-    .second_onehot  (handoff_second_onehot)
+    .second_onehot  (handoff_second_select)
   );
 
   assign handoff_first_slot = slot_q[handoff_first_context];
@@ -426,10 +426,10 @@ module wpk_packer #(
   end
 
   always_ff @(posedge clk) begin
-    write0_context <= encode(target0);
+    write0_select <= target0;
     write0_position <= position0;
     write0_data <= {beat0_data[45:44], beat0_data[15:0], beat0_data[43:30], beat0_data[29:16]};
-    write1_context <= encode(target1);
+    write1_select <= target1;
     write1_position <= position1;
     write1_data <= {beat1_data[45:44], beat1_data[15:0], beat1_data[43:30], beat1_data[29:16]};
   end

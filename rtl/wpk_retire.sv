@@ -12,6 +12,7 @@ module wpk_retire (
   output logic        id_available,
   output logic [5:0]  id_next,
   input  logic        id_take,
+  input  logic [5:0]  id_take_wave,
   input  logic        copy_write,
   input  logic [5:0]  copy_id,
   input  logic [7:0]  copy_slot,
@@ -52,7 +53,7 @@ module wpk_retire (
 
   assign accept = retire_valid & retire_ready;
   assign accept_vec = accept ? decode(retire_wave) : '0;
-  assign take_vec = id_take ? decode(id_next) : '0;
+  assign take_vec = id_take ? decode(id_take_wave) : '0;
   assign done_vec = wave_done ? decode(wave_done_id) : '0;
 
   always_ff @(posedge clk) begin

@@ -69,8 +69,6 @@ module wpk_slot_allocator (
   logic [6:0]   count_q [256];
   logic [255:0] live0_q;
   logic [255:0] live1_q;
-  logic [255:0] live0_next;
-  logic [255:0] live1_next;
   logic [255:0] hold_q;
   logic [255:0] written_q;
 
@@ -139,6 +137,13 @@ module wpk_slot_allocator (
   assign retire_vec = retire_valid ? decode(retire_slot) : '0;
   assign written_vec = written_valid ? decode(written_slot) : '0;
 
+  // Clear the live bits of last cycle's marks
+  logic [255:0] live0_kept;
+  logic [255:0] live1_kept;
+
+  assign live0_kept = live0_q & ~mark0_vec;
+  assign live1_kept = live1_q & ~mark1_vec;
+
   // Update each slot's count in one cycle, from +2 to -2.
   // One slot takes at most one delayed close and one completion close per cycle.
   for (genvar s = 0; s < 256; s++) begin : g_slot
@@ -152,16 +157,13 @@ module wpk_slot_allocator (
     assign drop = hold_q[s] & ~live0_q[s] & ~live1_q[s] & written_q[s];
     assign step = $signed({2'b00, delayed}) + $signed({2'b00, completion}) - $signed({2'b00, drop}) - $signed({2'b00, retire_vec[s]});
 
-    assign live0_next[s] = grant_vec[s] | (live0_q[s] & ~mark0_vec[s]);
-    assign live1_next[s] = grant_vec[s] | (live1_q[s] & ~mark1_vec[s]);
-
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         live0_q[s] <= 1'b0;
         live1_q[s] <= 1'b0;
       end else begin
-        live0_q[s] <= live0_next[s];
-        live1_q[s] <= live1_next[s];
+        live0_q[s] <= grant_vec[s] | live0_kept[s];
+        live1_q[s] <= grant_vec[s] | live1_kept[s];
       end
     end
 
@@ -185,18 +187,33 @@ module wpk_slot_allocator (
   end
 
   // Keep the sixteen live bits around each head beat's slot in a register,
-  // taken from the next live values for the beat that the head holds next.
-  // The decision then needs only a 16:1 select and last cycle's marks.
-  logic [15:0] own0_group_q;
-  logic [15:0] own1_group_q;
+  // taken for the beat that the head holds next, without this cycle's grant.
+  // The decision then needs only a 16:1 select, the last grant and last
+  // cycle's marks, and the late alloc_ready stays off the capture.
+  logic [15:0]  own0_group_q;
+  logic [15:0]  own1_group_q;
+  logic         granted_q;
+  logic [7:0]   granted_slot_q;
 
   always_ff @(posedge clk) begin
-    own0_group_q <= beat0_load ? live0_next[16*beat0_load_group +: 16] : live0_next[16*beat0_slot[7:4] +: 16];
-    own1_group_q <= beat1_load ? live1_next[16*beat1_load_group +: 16] : live1_next[16*beat1_slot[7:4] +: 16];
+    own0_group_q <= beat0_load ? live0_kept[16*beat0_load_group +: 16] : live0_kept[16*beat0_slot[7:4] +: 16];
+    own1_group_q <= beat1_load ? live1_kept[16*beat1_load_group +: 16] : live1_kept[16*beat1_slot[7:4] +: 16];
   end
 
-  assign beat0_live = own0_group_q[beat0_slot[3:0]] & ~(mark0_q & (mark0_slot_q == beat0_slot));
-  assign beat1_live = own1_group_q[beat1_slot[3:0]] & ~(mark1_q & (mark1_slot_q == beat1_slot));
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      granted_q <= 1'b0;
+    end else begin
+      granted_q <= grant_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    granted_slot_q <= offer_slot_q;
+  end
+
+  assign beat0_live = (own0_group_q[beat0_slot[3:0]] | (granted_q & (granted_slot_q == beat0_slot))) & ~(mark0_q & (mark0_slot_q == beat0_slot));
+  assign beat1_live = (own1_group_q[beat1_slot[3:0]] | (granted_q & (granted_slot_q == beat1_slot))) & ~(mark1_q & (mark1_slot_q == beat1_slot));
   assign beat0_other_live = live1_q[beat0_slot] & ~(mark1_q & (mark1_slot_q == beat0_slot));
   assign beat1_other_live = live0_q[beat1_slot] & ~(mark0_q & (mark0_slot_q == beat1_slot));
   assign launch_planes_written = written_q[launch_slot];
