@@ -70,7 +70,7 @@ set site_width 0.054
 set macro_halo 1.08
 set bank_channel 10.0
 set const_east_gap 36.0
-set map_east_gap 10.0
+set map_east_gap 36.0
 set map_north_gap 8.0
 
 # Scan
