@@ -237,8 +237,8 @@ A primitive is handled under an attribute slot (0 to 255), in this order:
    hold is dropped (count minus 1).
 6. The cluster reads the wave's planes and view constants, and then retires
    it (count minus 1).
-7. When the count reaches 0 the slot is free and can be offered again from
-   the next cycle.
+7. When the count reaches 0 the slot is free. It is offered again from the
+   second cycle after the update that freed it.
 
 Quad beat
 ---------
@@ -298,12 +298,21 @@ launch queue). Each slot has at most one open context at a time.
   fills it, the second opens a new one. Both are taken in that cycle if a
   free context exists.
 * A quad that finds no open context for its slot and no free context waits
-  on its port. If no context is closed either, the least recently written
-  open context is evicted, closed as a partial wave, and the quad is placed
-  in a later cycle. At most one context is evicted per cycle.
+  on its port, and so does every later beat of that port. If no context is
+  closed or closing in that cycle either, the least recently written open
+  context is evicted, closed as a partial wave, and the quad is placed in a
+  later cycle. A context that takes a quad in that cycle is never the
+  victim, and port 1's write counts as later than port 0's. At most one
+  context is evicted per cycle.
+* While port 0 waits for a context, port 1's beat is still handled if it
+  needs none.
 * A closed context is copied into the launch queue in the cycle after it
-  closes and is free again in that cycle. If the launch queue is full it
+  closes and is free again in that cycle. At most two contexts are copied
+  per cycle; a third, and any context that finds the launch queue full,
   stays closed until there is room.
+* Contexts that close in one cycle are queued in this order: completion
+  closes (port 0's beat first), then the context filled by port 0, then the
+  one filled by port 1.
 
 Throughput. With at most ``CONTEXTS`` primitives interleaved, and
 ``wave_ready`` and ``retire_`` keeping pace, both quad ports take a beat in
@@ -439,8 +448,9 @@ Wave retire
 -----------
 
 A retire is taken at a transfer on ``retire_``; ``retire_ready`` is 1 in
-every cycle outside reset. It drops one reference from the wave's slot and
-frees the wave ID, which can be given to a new wave from the next cycle.
+every cycle outside reset. It frees the wave ID at once, so the ID can be
+given to a new wave from the next cycle, and drops one reference from the
+wave's slot in the count update two edges after the transfer.
 A retire of a wave not in flight changes nothing and sets
 ``ERROR.RETIRE_WAVE``.
 
@@ -477,7 +487,9 @@ Where requests meet
    * - a read and a retire of the same wave in one cycle
      - both taken; the read is served as in flight (the cluster must not do this)
    * - retire that frees a slot, and a grant in the same cycle
-     - the freed slot is offered from the cycle after the count reaches 0
+     - the retire's reference is dropped in the update two edges after its
+       transfer, and the freed slot is offered from the second cycle after that
+       update
    * - APB constant write against a constant read of the same constant
      - the write takes a bubble cycle; a read taken before the bubble returns
        the old value, a read taken after it the new one
