@@ -133,8 +133,16 @@ Slot life and the reference count
 A grant sets the slot's count to 1 (the arrival hold). Each context close
 adds 1 in the cycle in which it closes. The arrival hold is dropped once the
 primitive is complete and its planes are written. Each retire drops 1. A
-count that reaches 0 frees the slot, which can be granted from the next
-cycle.
+count that reaches 0 frees the slot. The update itself is one cycle, so the
+events of one cycle never wait for those of the last. The events reach it
+through short pipelines that keep the 256-way slot match off the adder
+path: full and eviction closes, end marks and completion closes one cycle
+late, and a retire's reference two cycles after its transfer, through the
+register copy of the wave's slot. Every close happens while the slot's
+arrival hold is still held, so no count reaches 0 before its increments
+land. The offer register takes a freed slot in the cycle after the update,
+and a slot freed by a retire is offered again four cycles after the
+retire's transfer.
 
 .. list-table:: Events on one slot in one cycle
    :header-rows: 1
