@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+"""Flow gate"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+# Figures each stage prints, and the pending key that may excuse a miss
+FIGURES = {
+    "setup": (r"^\w+: setup worst slack (-?[\d.]+) ps", "flow_setup_slack", lambda value: value >= 0.0),
+    "hold": (r"^\w+: hold worst slack (-?[\d.]+) ps", "flow_hold_slack", lambda value: value >= 0.0),
+    "overflow": (r"^\w+: global route overflow (\d+)", "flow_overflow", lambda value: value == 0),
+    "router_drc": (r"^\w+: router violations (\d+)", "flow_router_drc", lambda value: value == 0),
+    "unrouted": (r"^\w+: unrouted nets (\d+)", "flow_unrouted", lambda value: value == 0),
+    "placement": (r"^\w+: placement violations (\d+)", "flow_placement", lambda value: value == 0),
+}
+
+STAGE_FIGURES = {
+    "place": ["setup", "hold", "overflow", "placement"],
+    "cts": ["setup", "hold", "placement"],
+    "route": ["setup", "hold", "router_drc", "unrouted"],
+}
+
+
+def pending_keys(path):
+    keys = set()
+    for line in Path(path).read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--stage", required=True, choices=sorted(STAGE_FIGURES))
+    parser.add_argument("--log", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
+    arguments = parser.parse_args()
+
+    # Read the stage log and the open items
+    log = Path(arguments.log)
+    if not log.exists():
+        print(f"flow gate: {log} is missing")
+        return 1
+    text = log.read_text(errors="replace")
+    listed = pending_keys(arguments.pending) if Path(arguments.pending).exists() else set()
+
+    # Judge each figure; a figure that is not printed fails
+    passed, failed = 0, 0
+    for name in STAGE_FIGURES[arguments.stage]:
+        pattern, key, good = FIGURES[name]
+        found = re.findall(pattern, text, re.M)
+        if not found:
+            print(f"flow gate: {name} FAILED (no figure in {log})")
+            failed += 1
+            continue
+        value = float(found[-1])
+        if good(value):
+            print(f"flow gate: {name} ok ({value:g})")
+            passed += 1
+        elif key in listed:
+            print(f"flow gate: {name} open ({value:g}, listed as {key})")
+            passed += 1
+        else:
+            print(f"flow gate: {name} FAILED ({value:g}, not listed in {arguments.pending})")
+            failed += 1
+
+    print(f"flow gate: {passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
