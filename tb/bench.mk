@@ -5,7 +5,8 @@ DESIGN_JSON ?= design.json
 TB_DIR ?= $(BUILD)/tb
 TB_TOP ?= wpk_tb
 TB_FILES ?= tb/wpk_ref.sv tb/wpk_port_check.sv tb/wpk_tb.sv
-TB_RUNS ?= workload ends count planes readpath evict core_reset apb_reset registers errors
+# A run is a test name, with :N for a seed other than TB_SEED
+TB_RUNS ?= workload ends count planes readpath evict core_reset apb_reset registers errors mixed mixed:2
 TB_PERIOD_NS ?= 0.892
 TB_SEED ?= 1
 TB_JOBS ?= 4
@@ -40,7 +41,8 @@ TB_JUDGE = python3 -c 'import sys; lines = [l.rstrip() for l in open(sys.argv[1]
 bench: $(TB_BINARY)
 	@start=$$(date +%s.%N); passed=0; failed=0; \
 	for run in $(TB_RUNS); do \
-	  timeout 120 $(TB_BINARY) +test=$$run +seed=$(TB_SEED) +period_ns=$(TB_PERIOD_NS) > $(TB_DIR)/$$run.log 2>&1; \
+	  test=$${run%%:*}; seed=$(TB_SEED); case $$run in *:*) seed=$${run#*:};; esac; run=$$test.$$seed; \
+	  timeout 120 $(TB_BINARY) +test=$$test +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $(TB_DIR)/$$run.log 2>&1; \
 	  if $(TB_JUDGE) $(TB_DIR)/$$run.log; then passed=$$((passed + 1)); echo "run $$run: pass"; \
 	  else failed=$$((failed + 1)); echo "run $$run: FAIL (see $(TB_DIR)/$$run.log)"; grep -m 5 'BENCH FAIL' $(TB_DIR)/$$run.log; fi; \
 	  grep -h '^FIGURE' $(TB_DIR)/$$run.log || true; \
@@ -53,8 +55,9 @@ bench-poppy:
 	@printf '%s\n' $(TB_MODELS) $(TB_RTL_FILES) $(TB_FILES) > $(TB_DIR)/four_state/files.f
 	@passed=0; failed=0; \
 	for run in $(TB_RUNS); do \
-	  timeout 900 $(call SIM_FOUR_STATE_RUN,$(TB_DIR)/four_state/files.f,$(TB_TOP),$(TB_SEED)) \
-	    +test=$$run +seed=$(TB_SEED) +period_ns=$(TB_PERIOD_NS) > $(TB_DIR)/four_state/$$run.log 2>&1; \
+	  test=$${run%%:*}; seed=$(TB_SEED); case $$run in *:*) seed=$${run#*:};; esac; run=$$test.$$seed; \
+	  timeout 900 $(call SIM_FOUR_STATE_RUN,$(TB_DIR)/four_state/files.f,$(TB_TOP),$$seed) \
+	    +test=$$test +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $(TB_DIR)/four_state/$$run.log 2>&1; \
 	  if $(TB_JUDGE) $(TB_DIR)/four_state/$$run.log; then passed=$$((passed + 1)); echo "run $$run: pass"; \
 	  else failed=$$((failed + 1)); echo "run $$run: FAIL (see $(TB_DIR)/four_state/$$run.log)"; grep -m 5 'BENCH FAIL' $(TB_DIR)/four_state/$$run.log; fi; \
 	done; \

@@ -333,6 +333,7 @@ module wpk_tb;
   bit pool_mode;
   int pool_target;
   int primitives_started;
+  int throttle;
 
   // Measurements
   int measure_start;
@@ -357,6 +358,11 @@ module wpk_tb;
     drive_ports();
   end
 
+  // Senders pause now and then when throttled
+  function automatic bit idle_now();
+    return throttle != 0 && random_below(100) < throttle;
+  endfunction
+
   function automatic bit holding_for_reset();
     return in_reset && !rst_n;
   endfunction
@@ -370,7 +376,7 @@ module wpk_tb;
       if (holding_for_reset()) begin
         quad_valid[p] <= 1'b0;
       end else if (!quad_valid[p] || quad_taken_edge[p] == cycle) begin
-        if (quad_queue[p].size() != 0) begin
+        if (quad_queue[p].size() != 0 && !idle_now()) begin
           quad_data[p] <= quad_queue[p].pop_front();
           quad_valid[p] <= 1'b1;
         end else begin
@@ -382,7 +388,7 @@ module wpk_tb;
     if (holding_for_reset()) begin
       setup_valid <= 1'b0;
     end else if (!setup_valid || setup_taken_edge == cycle) begin
-      if (setup_queue.size() != 0) begin
+      if (setup_queue.size() != 0 && !idle_now()) begin
         setup_beat_t beat;
         beat = setup_queue.pop_front();
         setup_slot <= 8'(beat.slot);
@@ -395,7 +401,7 @@ module wpk_tb;
       end
     end
 
-    alloc_ready <= !holding_for_reset() && (alloc_wanted > 0 || (pool_mode && generating && pool.size() < pool_target));
+    alloc_ready <= !holding_for_reset() && !idle_now() && (alloc_wanted > 0 || (pool_mode && generating && pool.size() < pool_target));
     if (wave_ready_pattern == 0) wave_ready <= wave_ready_wanted;
     else wave_ready <= wave_ready_wanted && random_below(wave_ready_pattern) != 0;
 
@@ -414,7 +420,7 @@ module wpk_tb;
     if (holding_for_reset()) begin
       retire_valid <= 1'b0;
     end else if (!retire_valid || retire_taken_edge == cycle) begin
-      if (retire_queue.size() != 0) begin
+      if (retire_queue.size() != 0 && !idle_now()) begin
         retire_wave <= 6'(retire_queue.pop_front());
         retire_valid <= 1'b1;
       end else begin
@@ -427,7 +433,9 @@ module wpk_tb;
       rdreq_valid <= 1'b0;
     end else if (!rdreq_valid || rdreq_taken_edge == cycle) begin
       found = 0;
-      if (read_queue.size() != 0) begin
+      if (idle_now()) begin
+        found = 0;
+      end else if (read_queue.size() != 0) begin
         request = read_queue.pop_front();
         found = 1;
       end else if (hammer_wave >= 0 && cluster_live[hammer_wave] && !cluster_retiring[hammer_wave]) begin
@@ -2194,6 +2202,32 @@ module wpk_tb;
     end
   endtask
 
+  // Random traffic with every sender and receiver pausing at random
+  task automatic run_mixed();
+    int sizes [$];
+    bit written;
+    sizes = {0, 1, 2, 3, 7, 15, 16, 17, 23, 32, 33, 40};
+    auto_reads = 1;
+    auto_retire = 1;
+    extra_reads = 1;
+    read_target_min = 1;
+    read_target_span = 5;
+    constant_range = 6;
+    throttle = 15 + random_below(20);
+    wave_ready_pattern = 3 + random_below(4);
+    start_generator(3 + random_below(contexts + 1), sizes, 4 + random_below(8));
+    apb_background = 1;
+    for (int phase = 0; phase < 3; phase++) begin
+      wait_cycles(900);
+      error_read_check();
+    end
+    apb_background = 0;
+    throttle = 0;
+    wave_ready_pattern = 0;
+    drain(4000);
+    $display("[%0d] mixed traffic: %0d primitives, %0d waves, %0d evictions", cycle, primitives_started, launch_count, model.evictions);
+  endtask
+
   //--------------------------------------------------------------------
   // Main sequence
 
@@ -2205,7 +2239,8 @@ module wpk_tb;
     seed = 1;
     random_state = 32'h9E37_79B9;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if ($value$plusargs("seed=%d", seed)) random_state = random_state ^ (32'(seed) * 32'h0100_0193);
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (32'(seed) * 32'h0100_0193);
     if (random_state == 0) random_state = 1;
     trace_from = -1;
     trace_to = -1;
@@ -2269,6 +2304,7 @@ module wpk_tb;
     pool_mode = 0;
     pool_target = 0;
     primitives_started = 0;
+    throttle = 0;
     measure_start = -1;
     measure_end = -1;
     measured_quads = 0;
@@ -2334,6 +2370,7 @@ module wpk_tb;
       "apb_reset": run_apb_reset();
       "registers": run_registers();
       "errors": run_errors();
+      "mixed": run_mixed();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (test_name != "workload") leak_check();
