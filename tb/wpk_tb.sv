@@ -285,6 +285,7 @@ module wpk_tb;
   int retire_queue [$];
   int quad_taken_edge [2];
   int setup_taken_edge;
+  int alloc_taken_edge;
   int rdreq_taken_edge;
   int retire_taken_edge;
   int alloc_wanted;
@@ -723,6 +724,7 @@ module wpk_tb;
         fail($sformatf("alloc_ offers slot %0d while CONTROL.ALLOC_HOLD is 1", alloc_slot));
       end
       if (alloc_taken) begin
+        alloc_taken_edge = cycle;
         model.alloc_take(taken_slot);
         if (alloc_wanted > 0) begin
           alloc_wanted--;
@@ -1355,7 +1357,8 @@ module wpk_tb;
     park_all(parked);
     slot = parked.pop_front();
 
-    // 17 quads, 9 on port 0 and 8 on port 1
+    // 17 quads, 9 on port 0 and 8 on port 1; attribute 0 written twice
+    setup_push(slot, 0, 0, random_planes());
     setup_push(slot, 0, 0, random_planes());
     setup_push(slot, 3, 1, random_planes());
     first_new = launch_count;
@@ -1433,10 +1436,12 @@ module wpk_tb;
     mark_push(1, slot);
     finish_slot(slot, first_new, 1, "one quad");
 
-    // 33 quads
+    // 33 quads with an empty unmarked beat among them
     setup_push(slot, 0, 1, random_planes());
     first_new = launch_count;
-    quads_push(0, slot, 17, 1, 4'hF);
+    quads_push(0, slot, 5, 0, 4'hF);
+    quad_queue[0].push_back(quad_beat(slot, 2, 16'h0000, 0));
+    quads_push(0, slot, 12, 1, 4'hF);
     quads_push(1, slot, 16, 1, 4'hF);
     finish_slot(slot, first_new, 3, "33 quads");
 
@@ -1491,6 +1496,30 @@ module wpk_tb;
 
     release_parked(parked);
     settle(1000);
+
+    // Beats taken at the edge that grants their slot count as granted
+    wait_cycles(20);
+    if (!alloc_valid) begin
+      fail("no slot offered after every slot was released");
+    end else begin
+      int offered;
+      offered = alloc_slot;
+      first_new = launch_count;
+      alloc_wanted = 1;
+      setup_push(offered, 6, 1, random_planes());
+      quads_push(0, offered, 1, 1, 4'h1);
+      quads_push(1, offered, 1, 1, 4'h1);
+      wait_cycles(2);
+      $display("[%0d] slot %0d granted at %0d, its beats taken at %0d, %0d and %0d", cycle, offered,
+               alloc_taken_edge, setup_taken_edge, quad_taken_edge[0], quad_taken_edge[1]);
+      if (setup_taken_edge != alloc_taken_edge || quad_taken_edge[0] != alloc_taken_edge || quad_taken_edge[1] != alloc_taken_edge) begin
+        $display("[%0d] note: the beats did not meet the grant edge", cycle);
+      end
+      granted_list.delete();
+      wait_launches(first_new + 1, 200);
+      settle(400);
+      error_read_check();
+    end
   endtask
 
   // Two closes, completion and a retire on one slot, with the retire swept across the cycle
@@ -1655,6 +1684,20 @@ module wpk_tb;
       $display("[%0d] read of wave %0d taken at %0d, retire of wave %0d at %0d, last launch beat at %0d",
                cycle, reader, rdreq_taken_edge, retiring, retire_taken_edge, launch_edge);
       if (rdreq_taken_edge != retire_taken_edge) fail("read and retire were not taken in the same cycle");
+    end
+    // Read and retire of the same wave together: the read is served as in flight
+    begin
+      read_request_t request;
+      int both;
+      both = cluster_order[0];
+      request = random_read(both);
+      request.kind = 0;
+      request.index = 7;
+      read_queue.push_back(request);
+      cluster_retiring[both] = 1;
+      retire_queue.push_back(both);
+      wait_cycles(12);
+      if (rdreq_taken_edge != retire_taken_edge) fail("read and retire of one wave were not taken in the same cycle");
     end
     while (cluster_order.size() > 0) begin
       read_wave(cluster_order[0]);
@@ -2283,6 +2326,7 @@ module wpk_tb;
     quad_taken_edge[0] = -1;
     quad_taken_edge[1] = -1;
     setup_taken_edge = -1;
+    alloc_taken_edge = -1;
     rdreq_taken_edge = -1;
     retire_taken_edge = -1;
     alloc_wanted = 0;
