@@ -30,7 +30,15 @@ puts "place: scan_en drives [llength [get_pins -of_objects $scan_enable -filter 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
-check_placement
+
+# Check legality, and count the faults if there are any
+set violations 0
+if {[catch {check_placement -report_file_name $reports/place_violations.rpt}]} {
+  set stream [open $reports/place_violations.rpt]
+  set violations [expr {max(1, [llength [split [string trim [read $stream]] \n]])}]
+  close $stream
+}
+puts "place: placement violations $violations"
 
 # Save the placement
 write_db $layout_dir/3_place.odb
@@ -65,4 +73,19 @@ puts [format "place: %d cells, SLVT %.1f%%, LVT %.1f%%, RVT %.1f%%" $logic \
   [expr {100.0 * [dict get $flavours SL] / $logic}] [expr {100.0 * [dict get $flavours L] / $logic}] \
   [expr {100.0 * [dict get $flavours R] / $logic}]]
 
-global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
+# Route globally to read the overflow, which the congestion table's last column totals
+with_output_to_variable route_log {
+  global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
+}
+puts $route_log
+set overflow ""
+foreach line [split $route_log \n] {
+  regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
+}
+if {$overflow eq ""} {
+  error "place: no congestion table in the global route's report"
+}
+puts "place: global route overflow $overflow"
+if {$violations} {
+  error "place: $violations placement violations"
+}
