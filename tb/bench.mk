@@ -47,7 +47,8 @@ bench: $(TB_BINARY)
 	  else failed=$$((failed + 1)); echo "run $$run: FAIL (see $(TB_DIR)/$$run.log)"; grep -m 5 'BENCH FAIL' $(TB_DIR)/$$run.log; fi; \
 	  grep -h '^FIGURE' $(TB_DIR)/$$run.log || true; \
 	done; \
-	echo "$$passed passed, $$failed failed in $$(python3 -c "import time, sys; print(round(time.time() - float(sys.argv[1]), 1))" $$start) s"; \
+	echo "runs took $$(python3 -c "import time, sys; print(round(time.time() - float(sys.argv[1]), 1))" $$start) s"; \
+	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 bench-poppy:
