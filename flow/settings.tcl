@@ -99,7 +99,6 @@ set m9_width 1.6
 set m9_pitch 21.6
 set m9_offset 5.4
 set stack_every 10
-set stack_cut_pitch 0.078
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set m8_resistance 8.4e-3

@@ -120,7 +120,7 @@ set width [expr {$die_x2 - $die_x1}]
 set height [expr {$die_y2 - $die_y1}]
 set groups [expr {($width - 2 * $m7_offset) / ($m7_pitch * $m7_reserved_every)}]
 result outline [expr {abs($width - $die_width) < 0.001 && abs($groups - round($groups)) < 1e-6 \
-  && $width / $height > 2.7 && $width / $height < 3.3}] \
+  && abs($width / $height - $aspect_target) <= 0.3}] \
   [format "%.3f x %.3f um, %.2f:1, %.0f track groups" $width $height [expr {$width / $height}] $groups]
 
 # Attribute banks: one row along the north edge, bank order west to east, pins facing a channel
