@@ -5,7 +5,7 @@ const
   CONTEXTS: 2;
   WAVES: 2;
   BANKS: 2;
-  PRIMS: 3;
+  PRIMS: 2;
   GRANTS: 2;
   QUEUE: 2;
   COUNT_MAX: 7;
