@@ -207,47 +207,62 @@ module wpk_tb;
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
   endfunction
 
-  // Random numbers (xorshift, same sequence in every simulator)
-  int unsigned random_state;
+  // Random numbers (xorshift), one stream per process so that every simulator draws alike
+  localparam int STREAM_TEST = 0;
+  localparam int STREAM_DRIVE = 1;
+  localparam int STREAM_MONITOR = 2;
+  localparam int STREAM_APB = 3;
+  int unsigned random_state [4];
 
-  function automatic int unsigned random_word();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state;
+  function automatic int unsigned random_word(int stream = STREAM_TEST);
+    random_state[stream] ^= random_state[stream] << 13;
+    random_state[stream] ^= random_state[stream] >> 17;
+    random_state[stream] ^= random_state[stream] << 5;
+    return random_state[stream];
   endfunction
 
-  function automatic int random_below(int limit);
+  function automatic int random_below(int limit, int stream = STREAM_TEST);
     if (limit <= 1) return 0;
-    return int'(random_word() % limit);
+    return int'(random_word(stream) % limit);
   endfunction
 
-  function automatic logic [383:0] random_planes();
+  function automatic void shuffle(ref int items [$], input int stream = STREAM_TEST);
+    int pick;
+    int keep;
+    for (int i = items.size() - 1; i > 0; i--) begin
+      pick = random_below(i + 1, stream);
+      keep = items[i];
+      items[i] = items[pick];
+      items[pick] = keep;
+    end
+  endfunction
+
+  function automatic logic [383:0] random_planes(int stream = STREAM_TEST);
     logic [383:0] value;
     for (int i = 0; i < 12; i++) begin
-      value[32*i +: 32] = random_word();
+      value[32*i +: 32] = random_word(stream);
     end
     return value;
   endfunction
 
-  function automatic logic [63:0] quad_beat(int slot, int view, logic [15:0] coverage, bit end_mark);
+  function automatic logic [63:0] quad_beat(int slot, int view, logic [15:0] coverage, bit end_mark, int stream = STREAM_TEST);
     logic [13:0] x;
     logic [13:0] y;
-    x = 14'(random_word());
-    y = 14'(random_word());
+    x = 14'(random_word(stream));
+    y = 14'(random_word(stream));
     return {9'd0, end_mark, 8'(slot), 2'(view), y, x, coverage};
   endfunction
 
-  function automatic logic [15:0] random_coverage();
+  function automatic logic [15:0] random_coverage(int stream = STREAM_TEST);
     logic [15:0] coverage;
-    coverage = 16'(random_word());
+    coverage = 16'(random_word(stream));
     if (coverage == 0) coverage = 16'h0001;
     return coverage;
   endfunction
 
-  function automatic int random_view(logic [3:0] views);
+  function automatic int random_view(logic [3:0] views, int stream = STREAM_TEST);
     int view;
-    view = random_below(4);
+    view = random_below(4, stream);
     while (!views[view]) view = (view + 1) % 4;
     return view;
   endfunction
@@ -361,7 +376,7 @@ module wpk_tb;
 
   // Senders pause now and then when throttled
   function automatic bit idle_now();
-    return throttle != 0 && random_below(100) < throttle;
+    return throttle != 0 && random_below(100, STREAM_DRIVE) < throttle;
   endfunction
 
   function automatic bit holding_for_reset();
@@ -404,7 +419,7 @@ module wpk_tb;
 
     alloc_ready <= !holding_for_reset() && !idle_now() && (alloc_wanted > 0 || (pool_mode && generating && pool.size() < pool_target));
     if (wave_ready_pattern == 0) wave_ready <= wave_ready_wanted;
-    else wave_ready <= wave_ready_wanted && random_below(wave_ready_pattern) != 0;
+    else wave_ready <= wave_ready_wanted && random_below(wave_ready_pattern, STREAM_DRIVE) != 0;
 
     // Retire waves whose reads have all come back
     if (!holding_for_reset() && !in_reset) begin
@@ -461,7 +476,7 @@ module wpk_tb;
           end
         end
         if (chosen >= 0) begin
-          request = random_read(chosen);
+          request = random_read(chosen, STREAM_DRIVE);
           found = 1;
         end
       end
@@ -486,7 +501,7 @@ module wpk_tb;
   endtask
 
   // Make a legal read of a wave in flight
-  function automatic read_request_t random_read(int wave);
+  function automatic read_request_t random_read(int wave, int stream = STREAM_TEST);
     read_request_t request;
     int slot;
     int count;
@@ -496,21 +511,21 @@ module wpk_tb;
     count = $countones(model.wave_mask[wave]);
     views = model.wave_views[wave];
     request.wave = wave;
-    request.kind = random_below(2);
-    request.comp = random_below(4);
-    request.group = random_below((count + 3) / 4);
+    request.kind = random_below(2, stream);
+    request.comp = random_below(4, stream);
+    request.group = random_below((count + 3) / 4, stream);
     request.views = '0;
     if (request.kind == 0) begin
       for (int a = 0; a < 8; a++) begin
         if (model.attr_known[slot][a]) attrs.push_back(a);
       end
-      if (attrs.size() != 0) request.index = attrs[random_below(attrs.size())];
-      else request.index = random_below(8);
-      if (random_below(8) == 0) request.index += 8 * (1 + random_below(15));
+      if (attrs.size() != 0) request.index = attrs[random_below(attrs.size(), stream)];
+      else request.index = random_below(8, stream);
+      if (random_below(8, stream) == 0) request.index += 8 * (1 + random_below(15, stream));
     end else begin
-      request.index = random_below(constant_range);
+      request.index = random_below(constant_range, stream);
       for (int j = 0; j < 4; j++) begin
-        request.views[2*j +: 2] = 2'(random_view(views == 0 ? 4'hF : views));
+        request.views[2*j +: 2] = 2'(random_view(views == 0 ? 4'hF : views, stream));
       end
     end
     return request;
@@ -525,6 +540,8 @@ module wpk_tb;
     int count;
     bit mark;
     bit is_quad;
+    int view;
+    logic [15:0] coverage;
     logic [63:0] beat;
     if (lanes == 0 || in_reset || !rst_n) return;
     tries = 0;
@@ -538,9 +555,9 @@ module wpk_tb;
       if (lane_slot[lane] < 0) begin
         if (!generating || pool.size() == 0) continue;
         lane_slot[lane] = pool.pop_front();
-        lane_quads[lane] = size_choice[random_below(size_choice.size())];
+        lane_quads[lane] = size_choice[random_below(size_choice.size(), STREAM_DRIVE)];
         lane_emitted[lane] = 0;
-        lane_views[lane] = 4'(random_below(15) + 1);
+        lane_views[lane] = 4'(random_below(15, STREAM_DRIVE) + 1);
         lane_ports[lane].delete();
         count = 0;
         begin
@@ -566,7 +583,10 @@ module wpk_tb;
         if (lane_ports[lane][i] == port) mark = 0;
       end
       is_quad = lane_emitted[lane] < lane_quads[lane];
-      beat = quad_beat(lane_slot[lane], random_view(lane_views[lane]), is_quad ? random_coverage() : 16'h0000, mark);
+      // Draw one number per statement: argument order differs between simulators
+      view = random_view(lane_views[lane], STREAM_DRIVE);
+      coverage = is_quad ? random_coverage(STREAM_DRIVE) : 16'h0000;
+      beat = quad_beat(lane_slot[lane], view, coverage, mark, STREAM_DRIVE);
       quad_queue[port].push_back(beat);
       lane_emitted[lane]++;
       if (lane_ports[lane].size() == 0) lane_slot[lane] = -1;
@@ -579,12 +599,12 @@ module wpk_tb;
     int attrs [$];
     int pick;
     for (int a = 0; a < 8; a++) attrs.push_back(a);
-    attrs.shuffle();
+    shuffle(attrs, STREAM_MONITOR);
     if (attr_count == 0) begin
       beat.slot = slot;
-      beat.attr = random_below(8);
+      beat.attr = random_below(8, STREAM_MONITOR);
       beat.last = 1;
-      beat.data = random_planes();
+      beat.data = random_planes(STREAM_MONITOR);
       setup_queue.push_back(beat);
       return;
     end
@@ -592,7 +612,7 @@ module wpk_tb;
       beat.slot = slot;
       beat.attr = attrs[i];
       beat.last = i == attr_count - 1;
-      beat.data = random_planes();
+      beat.data = random_planes(STREAM_MONITOR);
       setup_queue.push_back(beat);
     end
   endfunction
@@ -731,7 +751,7 @@ module wpk_tb;
           granted_list.push_back(taken_slot);
         end else if (pool_mode) begin
           pool.push_back(taken_slot);
-          queue_setup(taken_slot, random_below(4));
+          queue_setup(taken_slot, random_below(4, STREAM_MONITOR));
         end else begin
           granted_list.push_back(taken_slot);
         end
@@ -785,7 +805,7 @@ module wpk_tb;
           cluster_keep[id] = 0;
           cluster_reads[id] = 0;
           cluster_outstanding[id] = 0;
-          cluster_target[id] = read_target_min + random_below(read_target_span);
+          cluster_target[id] = read_target_min + random_below(read_target_span, STREAM_MONITOR);
           cluster_order.push_back(id);
         end
       end
@@ -1008,7 +1028,13 @@ module wpk_tb;
   task automatic constant_writer();
     bit written;
     while (apb_background) begin
-      constant_write(random_below(4), random_below(constant_range), random_below(4), random_word(), written);
+      int view;
+      int index;
+      int comp;
+      view = random_below(4, STREAM_APB);
+      index = random_below(constant_range, STREAM_APB);
+      comp = random_below(4, STREAM_APB);
+      constant_write(view, index, comp, random_word(STREAM_APB), written);
       repeat (2) @(posedge apb_clk);
     end
   endtask
@@ -1041,8 +1067,12 @@ module wpk_tb;
 
   // Quads of one slot on one port; the last one carries the end mark
   task automatic quads_push(input int port, input int slot, input int count, input bit mark_last, input logic [3:0] views);
+    int view;
+    logic [15:0] coverage;
     for (int i = 0; i < count; i++) begin
-      quad_queue[port].push_back(quad_beat(slot, random_view(views), random_coverage(), mark_last && i == count - 1));
+      view = random_view(views);
+      coverage = random_coverage();
+      quad_queue[port].push_back(quad_beat(slot, view, coverage, mark_last && i == count - 1));
     end
   endtask
 
@@ -1310,7 +1340,9 @@ module wpk_tb;
 
   task automatic release_parked(input int parked [$]);
     foreach (parked[i]) begin
-      setup_push(parked[i], random_below(8), 1, random_planes());
+      int attr;
+      attr = random_below(8);
+      setup_push(parked[i], attr, 1, random_planes());
       mark_push(0, parked[i]);
       mark_push(1, parked[i]);
     end
@@ -2142,7 +2174,7 @@ module wpk_tb;
       for (int w = 0; w < 64; w++) begin
         if (!model.wave_held(w)) idle.push_back(w);
       end
-      idle.shuffle();
+      shuffle(idle);
       for (int k = 0; k < 4 && k < idle.size(); k++) begin
         request.wave = idle[k];
         request.kind = k % 2;
@@ -2258,7 +2290,11 @@ module wpk_tb;
     constant_range = 6;
     throttle = 15 + random_below(20);
     wave_ready_pattern = 3 + random_below(4);
-    start_generator(3 + random_below(contexts + 1), sizes, 4 + random_below(8));
+    begin
+      int lane_count;
+      lane_count = 3 + random_below(contexts + 1);
+      start_generator(lane_count, sizes, 4 + random_below(8));
+    end
     apb_background = 1;
     for (int phase = 0; phase < 3; phase++) begin
       wait_cycles(900);
@@ -2280,11 +2316,13 @@ module wpk_tb;
     failures = 0;
     cycle = 0;
     seed = 1;
-    random_state = 32'h9E37_79B9;
+    for (int i = 0; i < 4; i++) random_state[i] = 32'h9E37_79B9 + 32'(i) * 32'h6A09_E667;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("seed=%d", seed));
-    random_state = random_state ^ (32'(seed) * 32'h0100_0193);
-    if (random_state == 0) random_state = 1;
+    for (int i = 0; i < 4; i++) begin
+      random_state[i] = random_state[i] ^ (32'(seed) * 32'h0100_0193);
+      if (random_state[i] == 0) random_state[i] = 1;
+    end
     trace_from = -1;
     trace_to = -1;
     void'($value$plusargs("trace_from=%d", trace_from));
