@@ -83,7 +83,10 @@ if {[llength [get_pins -quiet */SI]]} {
 # assertion reaches the synchronizers and the gated outputs, less the output budget, within a cycle of
 # that domain, and leave hold to the synchronizers. The APB outputs carry a 4 ns budget, which one
 # core period could never cover.
-set_max_delay -ignore_clock_latency 892 -from [get_ports rst_n]
+# The core's synchronous resets take hold through three retiming stages, so logic behind a port is cleared
+# from the fourth clk edge after rst_n falls. Two periods (1784 ps) from the pin to the gated outputs, less
+# their output budget, therefore stop every transfer before that logic is in reset.
+set_max_delay -ignore_clock_latency 1784 -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports apb_rst_n]
 set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
 

@@ -569,8 +569,10 @@ through a synchronizer of two ``clk`` or ``apb_clk`` cycles. Under
 
 Every ready and valid output of a domain is forced to 0 as soon as its reset
 is asserted, without waiting for a clock edge, so no transfer completes at
-or after the edge at which a reset arrives. Internal state is cleared at the
-following clock edges.
+or after the edge at which a reset arrives. In the layout this takes at most
+two periods of the domain's clock, less the port's output budget. Internal
+state is cleared from the fourth clock edge after the reset arrives, so no
+transfer is taken by logic that is already in reset.
 
 .. list-table::
    :header-rows: 1
@@ -600,13 +602,13 @@ with it.
 After a reset ends:
 
 * ``rst_n``: the ready outputs of ``quad0_``, ``quad1_``, ``setup_``,
-  ``rdreq_`` and ``retire_``, and ``alloc_valid``, rise at most five ``clk``
+  ``rdreq_`` and ``retire_``, and ``alloc_valid``, rise at most six ``clk``
   edges after ``rst_n`` rises. A transfer offered in the first cycle in
   which a ready is 1 is taken. A read or retire then names a wave that is
   not in flight. An APB access that starts within four ``apb_clk`` cycles
   after ``rst_n`` rises may end either with ``apb_pslverr`` 1 and no
   effect, or normally.
-* ``apb_rst_n``: an access that starts at the third ``apb_clk`` edge after
+* ``apb_rst_n``: an access that starts at the fourth ``apb_clk`` edge after
   ``apb_rst_n`` rises, or later, is served normally.
 
 Test

@@ -246,9 +246,12 @@ while the request is up.
 Each domain has one reset synchronizer with two outputs. The first is
 asserted asynchronously and released after two clock edges, and only gates
 the domain's ready and valid outputs, so that no transfer completes at the
-edge at which a reset arrives. The second is asserted and released on clock
-edges, and drives every synchronous reset and acceptance enable of the
-domain. A reset that arrives close to a clock edge can then never clear only
+edge at which a reset arrives. The second passes three more flops, so it is
+asserted and released on clock edges, and drives every synchronous reset
+and acceptance enable of the domain. The three stages give the gate two
+clock periods to cross the die from the west-edge reset pin to the east-edge
+outputs (less their 490 ps budget) before the logic behind them is cleared,
+where one period left only 402 ps for 530 um. A reset that arrives close to a clock edge can then never clear only
 some of a request's registers. Under ``test_mode`` both outputs follow the
 reset pin, and the synchronizers are not on scan chains.
 

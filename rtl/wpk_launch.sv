@@ -56,7 +56,7 @@ module wpk_launch (
   assign wave_data = wave_data_q;
   assign wave_first = wave_first_q;
   assign wave_last = wave_last_q;
-  assign map_write_request = request_q & gate_n;
+  assign map_write_request = request_q;
   assign map_write_wave = request_id_q;
   assign map_write_entry = request_entry_q;
 

@@ -11,6 +11,7 @@ module wpk_reset_sync (
   logic gate_meta;
   logic gate_sync;
   logic reset_meta;
+  logic reset_hold;
   logic reset_sync;
 
   // Assert asynchronously so outputs drop before the next edge
@@ -25,9 +26,12 @@ module wpk_reset_sync (
   end
 
   // Retime both edges for the synchronous resets of the domain
+  // Three stages, so that the state is cleared no earlier than the fourth edge after the reset arrives. The
+  // gated outputs then have two clock periods, less their output budget, to fall across the block.
   always_ff @(posedge clk) begin
     reset_meta <= gate_sync;
-    reset_sync <= reset_meta;
+    reset_hold <= reset_meta;
+    reset_sync <= reset_hold;
   end
 
   assign gate_n = test_mode ? rst_n : gate_sync;
