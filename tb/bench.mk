@@ -51,7 +51,7 @@ bench: $(TB_BINARY)
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-bench-poppy:
+bench-four-state:
 	@mkdir -p $(TB_DIR)/four_state
 	@printf '%s\n' $(TB_MODELS) $(TB_RTL_FILES) $(TB_FILES) > $(TB_DIR)/four_state/files.f
 	@passed=0; failed=0; \
@@ -65,4 +65,4 @@ bench-poppy:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: bench bench-poppy
+.PHONY: bench bench-four-state
