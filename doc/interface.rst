@@ -286,8 +286,12 @@ open (collecting quads of one slot) or closed (waiting to be copied into the
 launch queue). Each slot has at most one open context at a time.
 
 * Within one cycle, the beat of port 0 is handled before that of port 1.
-  Lanes are filled in arrival order: quad position ``n`` of a wave is its
-  ``n``-th quad, and its pixels are lanes ``4n`` to ``4n+3``.
+  Lanes are filled in order of placement: quad position ``n`` of a wave is
+  the ``n``-th quad placed in it, and its pixels are lanes ``4n`` to
+  ``4n+3``. Each port's quads of one slot are placed in the order of that
+  port, but a quad that waits for a context can be overtaken by a later quad
+  of the same slot on the other port, so the two ports' quads may
+  interleave in another order than that of their arrival.
 * A non-empty quad goes to its slot's open context. If there is none, a
   free context is opened for the slot.
 * A context closes when its sixteenth quad arrives (reason full), when its
@@ -522,7 +526,7 @@ unmapped address reads 0, ignores writes and ends with ``apb_pslverr`` 1.
    * - ``0x004``
      - ``CONTROL``
      - RW, reset 0
-     - ``[0]`` ``LAUNCH_HOLD``: no wave is offered while 1; ``[1]`` ``ALLOC_HOLD``: no slot is offered while 1
+     - ``[0]`` ``LAUNCH_HOLD``: no wave is offered while 1; ``[1]`` ``ALLOC_HOLD``: no new slot is offered while 1 (an offer already on ``alloc_`` stays until it is taken)
    * - ``0x008``
      - ``STATUS``
      - RO
