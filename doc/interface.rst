@@ -234,7 +234,8 @@ A primitive is handled under an attribute slot (0 to 255), in this order:
 4. The block packs the quads into waves. Each closed wave adds 1 to the
    slot's count.
 5. When both end marks have arrived and the planes are written, the arrival
-   hold is dropped (count minus 1).
+   hold is dropped (count minus 1), in the same count update as the
+   completion close of the slot's last context, or later, never before it.
 6. The cluster reads the wave's planes and view constants, and then retires
    it (count minus 1).
 7. When the count reaches 0 the slot is free. It is offered again from the
@@ -307,7 +308,8 @@ launch queue). Each slot has at most one open context at a time.
   context is evicted, closed as a partial wave, and the quad is placed in a
   later cycle. A context that takes a quad in that cycle is never the
   victim, and port 1's write counts as later than port 0's. At most one
-  context is evicted per cycle.
+  context is evicted per cycle, and never in a cycle in which another
+  context closes, so a wave has exactly one close reason.
 * While port 0 waits for a context, port 1's beat is still handled if it
   needs none.
 * A closed context is copied into the launch queue in the cycle after it
