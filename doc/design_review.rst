@@ -1,0 +1,188 @@
+Laon-WPK design review
+======================
+
+The plan was reviewed before design work by reviewers who had only the
+statement of work and the plan, and who worked concrete cases through it.
+A second reading of the plan and the requirements brought four more cases,
+and the two protocol models brought four findings of their own. The table
+gives each failing case, its severity, the fix and the bench run or model
+that covers it. Runs are those of the testbench guide (``+test=NAME``), and
+models those of the model guide.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A primitive of 17 quads (9 on one port, 8 on the other) fills one
+       context with 16. That context closes holding one port's end mark, and
+       the last quad opens another holding the other mark. No context holds
+       both, so the primitive never completes and its slot leaks. After 256
+       such primitives no slot is offered and the block hangs.
+     - critical
+     - End marks are kept per slot in the allocator, set by any beat of the
+       slot and cleared at grant. An empty marked beat never opens or evicts a
+       context. Completion closes the slot's open context.
+     - ``ends`` (17, 16 with a later empty marked beat, none, each with slot
+       reuse); leak check at the end of every run
+   * - R2
+     - Port 0's quad fills context A while port 1's quad opens B with the last
+       mark, and a retire of an older wave of the slot arrives. An update sized
+       for three events loses a close, frees the slot one wave early, and new
+       planes overwrite planes that the wave still reads.
+     - serious
+     - The one-cycle count update takes two closes, a hold drop and a retire on
+       one slot (+2 to -2). The closes reach it through a one-cycle pipeline,
+       while the slot's arrival hold is still held.
+     - ``count`` (retire at -4 to +6 cycles from the beats); model
+       ``count_pipeline``
+   * - R3
+     - A primitive with no quads sends both marks while its setup beats wait
+       behind a busy bank. The slot is freed and granted again, and the old
+       owner's late last beat marks the new owner's planes as written.
+     - serious
+     - The arrival hold is dropped only when both marks are in and the planes
+       are written.
+     - ``planes``; model ``slot_messages``
+   * - R4
+     - Seven clocked stages between the pins gave 7 cycles at best and 9 with
+       bubbles, against a bound of 7 from the request at the pins.
+     - serious
+     - Latency counts from the first cycle a request is valid at the pins. The
+       wave map takes its address from the pins, so the path is 6 cycles, and a
+       request meets at most one bubble.
+     - ``workload`` prints ``FIGURE read_latency_max_cycles``; ``readpath``
+   * - R5
+     - A read and a retire taken in one cycle both need the single-port wave
+       map, and at full wave rate launches, retires and reads need ten map
+       cycles in eight.
+     - serious
+     - Reads always get the map. Retires use a register copy of the slot
+       field. A launch write takes one bubble, never two in a row.
+     - ``readpath`` (read and retire in one cycle around a launch);
+       ``workload``
+   * - R6
+     - At interleave equal to ``CONTEXTS`` a filled context was free only two
+       cycles later, and one staging buffer freed a context per three cycles,
+       so the rate fell to about 1.5 quads per cycle.
+     - serious
+     - A closed context is copied into a launch queue of about five sixths of
+       ``CONTEXTS`` in the next cycle and is free in that cycle. Eviction
+       happens only when every context is open.
+     - ``workload`` prints ``FIGURE quads_per_kcycle``; ``evict``
+   * - R7
+     - ``rst_n`` asserts in mid-cycle while ``quad0_valid`` is high. The ready
+       register is still 1 at the next edge, so the sender counts a quad that
+       the reset discards. The same holds for every ready and valid output.
+     - moderate
+     - Every ready and valid output is gated by its domain's reset
+       synchronizer output, which asserts asynchronously.
+     - ``core_reset`` and ``apb_reset`` (five and six phases, port checkers,
+       an access on every port in the first cycle after the reset)
+   * - R8
+     - A core reset alone clears slots and wave IDs while the cluster still
+       holds waves. A later retire of such a wave drops the count of the slot's
+       new owner and frees it under live quads.
+     - serious
+     - ``rst_n`` is asserted together with the resets of its neighbours on
+       ``clk``. A read or retire of a wave not in flight changes nothing, sets
+       an error flag, and the read returns a zero beat.
+     - ``errors``; ``core_reset``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With older waves reading bank 0 in every cycle, a slot's only setup beat
+       waits for a write buffer. If the planes-written flag were set when the
+       beat is accepted, the slot's wave would launch and read the slot's old
+       planes.
+     - serious
+     - The flag is set once every beat up to the last has been written into
+       its macro; the last beat waits until no buffer holds an earlier beat of
+       the slot. A write kept out by reads for 16 cycles forces a read bubble,
+       so it always completes.
+     - ``planes``
+   * - S2
+     - With ``CONTEXTS`` primitives open, port 0's quad fills a context while
+       port 1 carries the same primitive's next quad. With no free context,
+       port 1 stalls once per wave and the rate misses 1,980 quads per 1,000
+       cycles.
+     - serious
+     - The block holds ``CONTEXTS + 1`` contexts, and a closed context can be
+       reopened in its hand-off cycle.
+     - ``workload`` (sizes one either side of a wave, on both ports)
+   * - S3
+     - A primitive without attributes sends no setup beat, so its planes are
+       never written, its wave blocks the launch queue and the quad ports stop.
+     - serious
+     - The interface requires at least one setup beat with ``setup_last`` for
+       every granted slot, with a dummy attribute if none is used.
+     - ``ends`` (no attributes, and neither attributes nor quads)
+   * - S4
+     - ``apb_rst_n`` falls close to the ``apb_clk`` edge that accepts a
+       view-constant write. Through ordinary logic the asynchronous reset
+       reaches only some of the request and held-data flops, and the core
+       writes a wrong constant.
+     - serious
+     - Each reset synchronizer has two outputs. The asynchronous one only gates
+       the domain's ready and valid outputs; a copy asserted on clock edges
+       drives every internal reset and acceptance enable.
+     - ``apb_reset`` (six phases around the accepting edge, every constant
+       read back)
+
+Protocol models
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Dropping the arrival hold in the cycle of the second end mark frees a
+       slot whose last context is still open; the completion close one cycle
+       later then lands on a free slot.
+     - serious
+     - The hold is dropped in the count update of the completion close, or
+       later.
+     - model ``count_pipeline``; ``count``
+   * - M2
+     - The cycle in which a freed slot is offered again was ambiguous by one
+       cycle.
+     - minor
+     - The interface gives the cycle relative to the retire's transfer.
+     - ``ends`` (all slots granted, so a freed slot is the next offered)
+   * - M3
+     - With the completion close one cycle after the mark, two closes never meet
+       on one slot in one update, so the +2 case is not reachable.
+     - none
+     - None needed: the update still takes +2 to -2.
+     - model ``count_pipeline``
+   * - M4
+     - A completion close and an eviction of the same context in one cycle left
+       the wave's close reason open.
+     - minor
+     - No eviction is made in a cycle in which another context closes.
+     - ``evict``; ``mixed``
