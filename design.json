@@ -60,10 +60,21 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ends",
+      "+test=count",
+      "+test=planes",
+      "+test=readpath",
+      "+test=evict",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=registers",
+      "+test=errors",
+      "+test=mixed",
+      "+test=mixed +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
