@@ -57,7 +57,9 @@ package wpk_ref_pkg;
     int assigned[SLOTS];
     int live_waves[SLOTS];
     int complete_edge[SLOTS];
+    int complete_port[SLOTS];
     int free_edge[SLOTS];
+    int offer_edge[SLOTS];
     int slots_granted;
     int grants;
     int reuses;
@@ -155,7 +157,9 @@ package wpk_ref_pkg;
         assigned[s] = 0;
         live_waves[s] = 0;
         complete_edge[s] = -1;
+        complete_port[s] = 0;
         free_edge[s] = -1;
+        offer_edge[s] = -1;
       end
       slots_granted = 0;
       for (int w = 0; w < WAVE_IDS; w++) begin
@@ -185,14 +189,17 @@ package wpk_ref_pkg;
       error_events[flag]++;
     endfunction
 
-    // Slot is free once it holds nothing
-    function void try_free(int slot);
+    // Slot is free once it holds nothing. A retire's reference drops in the
+    // count update two edges after its transfer, and the slot is offered from
+    // the second cycle after that update; other frees have no fixed timing.
+    function void try_free(int slot, int earliest = 1);
       if (!granted[slot]) return;
       if (!(mark[slot][0] && mark[slot][1] && last_taken[slot])) return;
       if (assigned[slot] != quads[slot].size()) return;
       if (live_waves[slot] != 0) return;
       granted[slot] = 0;
       free_edge[slot] = now;
+      offer_edge[slot] = now + earliest;
       slots_granted--;
     endfunction
 
@@ -205,8 +212,9 @@ package wpk_ref_pkg;
       if (granted[slot]) begin
         fail($sformatf("alloc_ offers slot %0d, which is still granted (%0d waves live, %0d of %0d quads launched, marks %0d%0d, last %0d)",
                        slot, live_waves[slot], assigned[slot], quads[slot].size(), mark[slot][0], mark[slot][1], last_taken[slot]));
-      end else if (free_edge[slot] >= now) begin
-        fail($sformatf("alloc_ offers slot %0d in the cycle in which it was freed", slot));
+      end else if (offer_edge[slot] > now) begin
+        fail($sformatf("alloc_ offers slot %0d at cycle %0d, freed at %0d and not to be offered before %0d",
+                       slot, now, free_edge[slot], offer_edge[slot]));
       end
     endfunction
 
@@ -266,6 +274,7 @@ package wpk_ref_pkg;
         mark[slot][port] = 1;
         if (mark[slot][0] && mark[slot][1]) begin
           complete_edge[slot] = now;
+          complete_port[slot] = port;
           try_free(slot);
         end
       end
@@ -364,13 +373,14 @@ package wpk_ref_pkg;
 
       // launch order
       if (strict_order && count > 0) begin
-        if (reason == REASON_FULL) key = quad_edge[slot][first + count - 1];
-        else if (reason == REASON_COMPLETION) key = complete_edge[slot] + 1;
+        // Closes of one cycle queue as completions (port 0's beat first), then port 0's fill, then port 1's
+        if (reason == REASON_FULL) key = 4 * quad_edge[slot][first + count - 1] + 2 + quad_port[slot][first + count - 1];
+        else if (reason == REASON_COMPLETION) key = 4 * (complete_edge[slot] + 1) + complete_port[slot];
         else key = -1;
         if (key >= 0) begin
           if (key < last_key) begin
-            fail($sformatf("wave %0d of slot %0d closed at about cycle %0d but leaves after a wave closed at %0d",
-                           id, slot, key, last_key));
+            fail($sformatf("wave %0d of slot %0d closed at cycle %0d (rank %0d) but leaves after a wave closed at %0d (rank %0d)",
+                           id, slot, key / 4, key % 4, last_key / 4, last_key % 4));
           end else begin
             last_key = key;
           end
@@ -407,7 +417,7 @@ package wpk_ref_pkg;
       wave_state[id] = 0;
       if (wave_generation[id] == generation[slot] && granted[slot]) begin
         live_waves[slot]--;
-        try_free(slot);
+        try_free(slot, 4);
       end
     endfunction
 

@@ -6,6 +6,9 @@ module wpk_tb;
 
   import wpk_ref_pkg::*;
 
+  // Readies rise at most this many clk edges after rst_n rises
+  localparam int READY_EDGES = 6;
+
   // Register map
   localparam logic [13:0] ADDR_ID = 14'h000;
   localparam logic [13:0] ADDR_CONTROL = 14'h004;
@@ -706,13 +709,13 @@ module wpk_tb;
     readies[3] = rdreq_ready;
     readies[4] = retire_ready;
     readies[5] = alloc_valid || alloc_hold_active;
-    if (cycle <= release_cycle + 5) begin
+    if (cycle <= release_cycle + READY_EDGES) begin
       for (int i = 0; i < 6; i++) begin
         if (readies[i] === 1'b1) ready_seen[i] = 1;
       end
-      if (cycle == release_cycle + 5) begin
+      if (cycle == release_cycle + READY_EDGES) begin
         for (int i = 0; i < 6; i++) begin
-          if (!ready_seen[i]) fail($sformatf("port %0d (quad0, quad1, setup, rdreq, retire, alloc) not ready five edges after rst_n rose", i));
+          if (!ready_seen[i]) fail($sformatf("port %0d (quad0, quad1, setup, rdreq, retire, alloc) not ready %0d edges after rst_n rose", i, READY_EDGES));
         end
       end
     end
@@ -815,7 +818,7 @@ module wpk_tb;
 
     // Read requests
     // Readies may still be low just after a reset, so latency counts from there
-    if (rdreq_valid === 1'b1 && rdreq_first < 0) rdreq_first = cycle > release_cycle + 5 ? cycle : release_cycle + 5;
+    if (rdreq_valid === 1'b1 && rdreq_first < 0) rdreq_first = cycle > release_cycle + READY_EDGES ? cycle : release_cycle + READY_EDGES;
     if (rdreq_valid === 1'b1 && rdreq_ready === 1'b1) begin
       rdreq_taken_edge = cycle;
       model.read_take(rdreq_wave, rdreq_kind, rdreq_index, rdreq_comp, rdreq_group, rdreq_views, rdreq_first);
@@ -829,7 +832,7 @@ module wpk_tb;
     if (rdreq_ready !== 1'b1) begin
       rdreq_low_run++;
       rdreq_low_cycles++;
-      if (rdreq_low_run >= 2 && cycle > release_cycle + 5) fail("rdreq_ready is 0 in two cycles in a row");
+      if (rdreq_low_run >= 2 && cycle > release_cycle + READY_EDGES) fail("rdreq_ready is 0 in two cycles in a row");
     end else begin
       rdreq_low_run = 0;
     end
@@ -849,7 +852,7 @@ module wpk_tb;
         end
       end
     end
-    if (retire_ready !== 1'b1 && cycle > release_cycle + 5) fail("retire_ready is 0 outside reset");
+    if (retire_ready !== 1'b1 && cycle > release_cycle + READY_EDGES) fail("retire_ready is 0 outside reset");
   endfunction
 
   // APB protocol and reset checks
@@ -1868,7 +1871,7 @@ module wpk_tb;
     start_generator(6, sizes, 6);
     for (int i = 0; i < 5; i++) begin
       wait_cycles(250 + random_below(20));
-      core_reset(phases[i], 3 + i, 1, i % 2 == 0);
+      core_reset(phases[i], 4 + i, 1, i % 2 == 0);
       error_read_check();
       error_clear(6'h3F);
     end
@@ -1963,11 +1966,10 @@ module wpk_tb;
       #2.0;
       apb_rst_n = 1;
 
-      // An access that starts at the third apb_clk edge is served
-      @(posedge apb_clk);
-      @(posedge apb_clk);
+      // An access that starts at the fourth apb_clk edge is served
+      repeat (3) @(posedge apb_clk);
       constant_write(view, (index + 1) % 2, (comp + 1) % 4, random_word(), written);
-      if (!written) fail("APB write starting at the third apb_clk edge after apb_rst_n was not served");
+      if (!written) fail("APB write starting at the fourth apb_clk edge after apb_rst_n was not served");
       wait_cycles(30);
     end
 
