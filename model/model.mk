@@ -70,6 +70,6 @@ model-mutants:
 # The three-event update alone, which the specified timing never reaches with four events
 model-three-event-only:
 	@mkdir -p $(MODEL_BUILD)
-	sed "s/^  MUTANT: 0;/  MUTANT: 5;/; s/^  QUADS: [0-9]*;/  QUADS: 5;/" $(MODEL_DIR)/count_pipeline.m > $(MODEL_BUILD)/three_event_only.m
+	sed "s/^  MUTANT: 0;/  MUTANT: 5;/; s/^  QUADS: [0-9]*;/  QUADS: 5;/; s/^  PRIMS: [0-9]*;/  PRIMS: 1;/" $(MODEL_DIR)/count_pipeline.m > $(MODEL_BUILD)/three_event_only.m
 	$(call model_run,$(MODEL_BUILD)/three_event_only.m,three_event_only,count_pipeline)
 	@grep -q 'No error found' $(MODEL_BUILD)/three_event_only.log || { echo "model: three-event update failed"; exit 1; }
