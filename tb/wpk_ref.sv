@@ -55,6 +55,8 @@ package wpk_ref_pkg;
     int quad_edge[SLOTS][$];
     int quad_port[SLOTS][$];
     int assigned[SLOTS];
+    int port_next[SLOTS][2];
+    int reorders;
     int live_waves[SLOTS];
     int complete_edge[SLOTS];
     int complete_port[SLOTS];
@@ -109,6 +111,7 @@ package wpk_ref_pkg;
       latency_max = 0;
       grants = 0;
       reuses = 0;
+      reorders = 0;
       for (int s = 0; s < SLOTS; s++) begin
         generation[s] = 0;
         for (int a = 0; a < 8; a++) begin
@@ -155,6 +158,8 @@ package wpk_ref_pkg;
         quad_edge[s].delete();
         quad_port[s].delete();
         assigned[s] = 0;
+        port_next[s][0] = 0;
+        port_next[s][1] = 0;
         live_waves[s] = 0;
         complete_edge[s] = -1;
         complete_port[s] = 0;
@@ -233,6 +238,8 @@ package wpk_ref_pkg;
       quad_edge[slot].delete();
       quad_port[slot].delete();
       assigned[slot] = 0;
+      port_next[slot][0] = 0;
+      port_next[slot][1] = 0;
       live_waves[slot] = 0;
       complete_edge[slot] = -1;
       slots_granted++;
@@ -297,6 +304,9 @@ package wpk_ref_pkg;
       int count;
       int first;
       int key;
+      int last;
+      int candidate [2];
+      int earlier;
       logic [45:0] quad;
       id = image[5:0];
       slot = image[13:6];
@@ -330,17 +340,36 @@ package wpk_ref_pkg;
         count = quads[slot].size() - first;
         if (count < 0) count = 0;
       end
+      // Each port's quads in that port's order; the ports may interleave otherwise after a wait
+      last = -1;
       for (int n = 0; n < 16; n++) begin
         quad = image[46*n+32 +: 46];
         if (n < count) begin
-          if (quad != quads[slot][first + n]) begin
+          for (int p = 0; p < 2; p++) begin
+            while (port_next[slot][p] < quads[slot].size() && quad_port[slot][port_next[slot][p]] != p) port_next[slot][p]++;
+            candidate[p] = port_next[slot][p] < quads[slot].size() ? port_next[slot][p] : -1;
+          end
+          earlier = candidate[0] < 0 ? 1 : candidate[1] < 0 ? 0 : candidate[0] < candidate[1] ? 0 : 1;
+          if (candidate[earlier] >= 0 && quad == quads[slot][candidate[earlier]]) begin
+            last = candidate[earlier];
+            port_next[slot][earlier]++;
+          end else if (candidate[1 - earlier] >= 0 && quad == quads[slot][candidate[1 - earlier]]) begin
+            last = candidate[1 - earlier];
+            port_next[slot][1 - earlier]++;
+            reorders++;
+            if (strict_order) begin
+              fail($sformatf("wave %0d of slot %0d position %0d holds quad %0d (port %0d, cycle %0d) ahead of quad %0d (port %0d, cycle %0d) where no quad waits",
+                             id, slot, n, candidate[1 - earlier], 1 - earlier, quad_edge[slot][candidate[1 - earlier]],
+                             candidate[earlier], earlier, quad_edge[slot][candidate[earlier]]));
+            end
+          end else begin
             string where;
             where = "not a quad of the slot";
             for (int k = 0; k < quads[slot].size(); k++) begin
               if (quads[slot][k] == quad) where = $sformatf("quad %0d, taken on port %0d at cycle %0d", k, quad_port[slot][k], quad_edge[slot][k]);
             end
-            fail($sformatf("wave %0d of slot %0d position %0d holds %s; expected quad %0d, taken on port %0d at cycle %0d",
-                           id, slot, n, where, first + n, quad_port[slot][first + n], quad_edge[slot][first + n]));
+            fail($sformatf("wave %0d of slot %0d position %0d holds %s; expected the next quad of either port (%0d, %0d)",
+                           id, slot, n, where, candidate[0], candidate[1]));
           end
           wave_views[id][quad[45:44]] = 1'b1;
         end else if (quad != 0) begin
@@ -374,7 +403,7 @@ package wpk_ref_pkg;
       // launch order
       if (strict_order && count > 0) begin
         // Closes of one cycle queue as completions (port 0's beat first), then port 0's fill, then port 1's
-        if (reason == REASON_FULL) key = 4 * quad_edge[slot][first + count - 1] + 2 + quad_port[slot][first + count - 1];
+        if (reason == REASON_FULL && last >= 0) key = 4 * quad_edge[slot][last] + 2 + quad_port[slot][last];
         else if (reason == REASON_COMPLETION) key = 4 * (complete_edge[slot] + 1) + complete_port[slot];
         else key = -1;
         if (key >= 0) begin

@@ -2266,9 +2266,9 @@ module wpk_tb;
   end
 
   task automatic finish_run();
-    $display("[%0d] run %s done: %0d quads, %0d waves, %0d reads, %0d slot reuses, %0d core resets, %0d APB accesses",
+    $display("[%0d] run %s done: %0d quads, %0d waves, %0d reads, %0d slot reuses, %0d quads placed across ports out of arrival order, %0d core resets, %0d APB accesses",
              cycle, test_name, check_transfers[0] + check_transfers[1], launch_count, check_transfers[5],
-             model.reuses, core_resets, apb_accesses);
+             model.reuses, model.reorders, core_resets, apb_accesses);
     if (total_failures() == 0) begin
       $display("BENCH PASS");
       $finish;
