@@ -57,3 +57,6 @@ eqcheck: $(EQCHECK_NETLIST)
 	status=$$?; grep -h 'Verdict' run.log; exit $$status; }
 
 .PHONY: synth eqcheck
+
+# Four-state bench runs: list file, top, seed
+SIM_FOUR_STATE_RUN ?= $(SIM_FOUR_STATE) -f $(1) --top $(2) --seed $(3)
