@@ -88,8 +88,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/wpk_func.sdc",
-      "constraints/wpk_shift.sdc"
+      "constraints/wpk_func.sdc"
     ]
   },
   "goal": {

@@ -64,10 +64,14 @@ budget rdret_* 490 $core
 budget apb_p* 4000 $apb
 
 # Scan ports
-set_input_delay {*}$core -max 3000 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 3000 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Chains 0 to 14 hold clk registers and chain 15 the apb_clk registers, so each port takes its chain's clock.
+for {set chain 0} {$chain < 16} {incr chain} {
+  set at [expr {$chain == 15 ? $apb : $core}]
+  set_input_delay {*}$at -max 3000 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$at -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$at -max 3000 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$at -min 0 [get_ports "scan_out\[$chain\]"]
+}
 
 # Cut the scan ports once the chains are stitched, since before that they reach no register.
 if {[llength [get_pins -quiet */SI]]} {
