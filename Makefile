@@ -22,7 +22,7 @@ CI_STAGE ?= place
 ci:
 	rm -rf $(CI_OUT)
 	mkdir -p $(CI_OUT)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/function
 	$(MAKE) synth
 	$(MAKE) $(BUILD)/wpk/layout/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/wpk/layout/3_place.def --out $(CI_OUT)/early
