@@ -13,6 +13,12 @@ include tools/tools.mk
 include flow/flow.mk
 -include model/model.mk
 
+# Whole sign-off from a clean checkout: every stage to GDS, the project's own checks, then the command
+signoff:
+	$(MAKE) finish
+	$(MAKE) checks
+	signoff run $(SIGNOFF_CONFIG)
+
 clean:
 	rm -rf $(BUILD)/wpk $(BUILD)/tb $(BUILD)/signoff
 
