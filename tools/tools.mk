@@ -8,6 +8,7 @@ THREADS ?= 8
 SYNTH ?= gatesyn
 SIM_FOUR_STATE ?= poppy sim
 PNR ?= laypnr
+CTS_HOOK ?= tools/cts_hook.tcl
 EQUIV ?= eqcheck
 
 # RTL sources in compile order, the package first
