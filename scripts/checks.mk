@@ -1,0 +1,20 @@
+# Laon-WPK netlist checks
+
+BUILD ?= build
+DFT_DIR ?= $(BUILD)/dft
+CHECK_TIMEOUT ?= 900
+
+# Scan shift through every chain
+SCAN_SHIFT_NETLIST ?= $(BUILD)/wpk/layout/3_place.v
+SCAN_SHIFT_CHAINS ?= $(BUILD)/wpk/layout/scan_chains.txt
+SCAN_SHIFT_DIR ?= $(DFT_DIR)/scan_shift
+
+scan-shift:
+	python3 scripts/scan_shift.py prepare --netlist $(SCAN_SHIFT_NETLIST) --chains $(SCAN_SHIFT_CHAINS) --out $(SCAN_SHIFT_DIR)
+	@echo "scan shift: simulating"
+	@start=$$(date +%s); \
+	timeout $(CHECK_TIMEOUT) $(call SIM_FOUR_STATE_RUN,$(SCAN_SHIFT_DIR)/files.f,scan_shift_tb,1) > $(SCAN_SHIFT_DIR)/sim.log 2>&1; \
+	status=$$?; echo "scan shift: simulation took $$(( $$(date +%s) - start )) s"; \
+	python3 scripts/scan_shift.py judge --out $(SCAN_SHIFT_DIR) --log $(SCAN_SHIFT_DIR)/sim.log --status $$status
+
+.PHONY: scan-shift
