@@ -17,4 +17,20 @@ scan-shift:
 	status=$$?; echo "scan shift: simulation took $$(( $$(date +%s) - start )) s"; \
 	python3 scripts/scan_shift.py judge --out $(SCAN_SHIFT_DIR) --log $(SCAN_SHIFT_DIR)/sim.log --status $$status
 
-.PHONY: scan-shift
+# Outputs known after reset, from an unknown start
+XRESET_NETLIST ?= $(BUILD)/wpk/synth/wpk.v
+XRESET_DIR ?= $(DFT_DIR)/xreset
+XRESET_SEED ?= 1
+XRESET_CORE_CYCLES ?= 64
+XRESET_APB_CYCLES ?= 6
+
+xreset:
+	python3 scripts/xreset.py prepare --netlist $(XRESET_NETLIST) --out $(XRESET_DIR)
+	@echo "xreset: simulating"
+	@start=$$(date +%s); \
+	timeout $(CHECK_TIMEOUT) $(call SIM_FOUR_STATE_RUN,$(XRESET_DIR)/files.f,xreset_tb,$(XRESET_SEED)) \
+	  +core_reset_cycles=$(XRESET_CORE_CYCLES) +apb_reset_cycles=$(XRESET_APB_CYCLES) > $(XRESET_DIR)/sim.log 2>&1; \
+	status=$$?; echo "xreset: simulation took $$(( $$(date +%s) - start )) s"; \
+	python3 scripts/xreset.py judge --out $(XRESET_DIR) --log $(XRESET_DIR)/sim.log --status $$status
+
+.PHONY: scan-shift xreset
