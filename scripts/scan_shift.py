@@ -119,8 +119,10 @@ def prepare(args):
     for chain in chains:
         say(f"chain {chain['index']:2d} in {chain['clock']}: {chain['length']} flops, "
             f"{chain['link_inverters']} inverters between them, {'inverting' if chain['inverts'] else 'true'}")
-    for finding in findings:
+    for finding in findings[:20]:
         say(f"TRACE {finding}")
+    if len(findings) > 20:
+        say(f"TRACE {len(findings) - 20} more links broken, listed in {os.path.join(args.out, 'trace.json')}")
 
     package = os.path.join(args.out, "scan_chains_pkg.sv")
     with open(package, "w") as handle:
@@ -156,8 +158,10 @@ def judge(args):
         say(f"the simulator exited with {args.status}")
     if len(results) != CHAINS:
         say(f"{len(results)} chain results in {args.log}, expected {CHAINS}")
-    for finding in findings:
+    for finding in findings[:20]:
         say(f"FAIL {finding}")
+    if len(findings) > 20:
+        say(f"FAIL {len(findings) - 20} more links broken")
     if passed and not findings:
         say("PASS, every chain shifts its pattern in exactly its length")
         return 0
