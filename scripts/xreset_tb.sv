@@ -70,12 +70,12 @@ module xreset_tb;
   int first_one [OUTPUTS];
   int unknown_in_reset [OUTPUTS];
   realtime core_release;
+  realtime apb_release;
   int core_edges;
 
   // Count clk edges after rst_n rises
   always @(posedge clk)
     if (rst_n === 1'b1) core_edges++;
-  realtime apb_release;
 
   // Note the clk edge after rst_n at which each output is first 1
   always @(negedge clk)
