@@ -9,6 +9,7 @@ THREADS ?= 8
 all: finish
 
 include tools/tools.mk
+include scripts/checks.mk
 -include tb/bench.mk
 include flow/flow.mk
 -include model/model.mk

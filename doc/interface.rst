@@ -605,6 +605,11 @@ transfer is taken by logic that is already in reset.
 setup and shader cluster, which share ``clk``: the cluster's waves are lost
 with it.
 
+At power-up both resets are asserted with both clocks running, and
+``rst_n`` stays asserted until ``apb_rst_n`` has been asserted for at least
+four ``apb_clk`` edges (40 ns at 100 MHz). The APB slave's request to the
+core is then known before the core leaves reset.
+
 After a reset ends:
 
 * ``rst_n``: the ready outputs of ``quad0_``, ``quad1_``, ``setup_``,
