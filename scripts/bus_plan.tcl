@@ -201,9 +201,12 @@ proc x_spread {objects kind} {
 }
 
 # Add up the routed wire of a net by layer, in database units
+# One decoder serves every net, since openroad aborted on a double free when each net
+# made and deleted its own.
 set layer_cache [dict create]
+set decoder [odb::dbWireDecoder]
 proc net_layers {net} {
-  global layer_cache
+  global layer_cache decoder
   set name [$net getName]
   if {[dict exists $layer_cache $name]} {
     return [dict get $layer_cache $name]
@@ -211,7 +214,6 @@ proc net_layers {net} {
   set lengths [dict create]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set previous {}
     set layer ""
@@ -231,7 +233,6 @@ proc net_layers {net} {
         set layer [[$decoder getLayer] getName]
       }
     }
-    odb::delete_dbWireDecoder $decoder
   }
   dict set layer_cache $name $lengths
   return $lengths
@@ -243,6 +244,19 @@ proc net_length {net} {
     incr total $length
   }
   return $total
+}
+
+# Find the database net that a path pin drives
+proc driven_net {pin} {
+  if {[get_property $pin is_port]} {
+    set net [[$::block findBTerm [get_full_name $pin]] getNet]
+  } else {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  }
+  if {$net eq "NULL"} {
+    error "bus plan: no net at [get_full_name $pin] in the database"
+  }
+  return $net
 }
 
 # Split a path into its nets, repeaters, other gates and Manhattan length
@@ -263,7 +277,7 @@ proc path_parts {path_end} {
     if {!$driver} {
       continue
     }
-    lappend nets [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    lappend nets [driven_net $pin]
     set xy [pin_xy $pin]
     if {$previous_xy ne {}} {
       set distance [expr {$distance + abs([lindex $xy 0] - [lindex $previous_xy 0])
@@ -292,9 +306,16 @@ proc path_key {path_end side} {
   return [get_full_name [get_cells -of_objects $pin]]
 }
 
-proc timing_paths {from to} {
-  return [find_timing_paths -path_delay max -from $from -to $to -group_path_count 1000000 \
-    -endpoint_path_count 1 -unique_paths_to_endpoint]
+# Trace the worst path to every end and take what the table needs from each at once,
+# since the next search may free the paths of this one
+proc path_records {from to key} {
+  set records {}
+  foreach path_end [find_timing_paths -path_delay max -from $from -to $to -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend records [list [path_key $path_end $key] [get_property $path_end slack] [path_key $path_end start] \
+      [path_key $path_end end] {*}[path_parts $path_end]]
+  }
+  return $records
 }
 
 # Measure every segment
@@ -314,15 +335,15 @@ foreach segment $segments {
   }
 
   # Trace the paths, once or from every start
-  set path_ends {}
+  set records {}
   if {$trace eq "each"} {
     foreach start $from {
-      set path_ends [concat $path_ends [timing_paths [list $start] $to]]
+      set records [concat $records [path_records [list $start] $to $key]]
     }
   } else {
-    set path_ends [timing_paths $from $to]
+    set records [path_records $from $to $key]
   }
-  if {[llength $path_ends] == 0} {
+  if {[llength $records] == 0} {
     puts "bus plan: FAILED, $bus, $name: no timing path from $from_label to $to_label"
     incr failures
     continue
@@ -332,14 +353,12 @@ foreach segment $segments {
   set bits [dict create]
   set worst ""
   set repeater_sum 0
-  foreach path_end $path_ends {
-    set slack [get_property $path_end slack]
-    lassign [path_parts $path_end] nets repeaters gates distance
-    set bit [path_key $path_end $key]
+  foreach record $records {
+    lassign $record bit slack start end nets repeaters gates distance
     dict lappend bits $bit [list $nets $repeaters $gates $distance]
     incr repeater_sum $repeaters
     if {$worst eq "" || $slack < [lindex $worst 0]} {
-      set worst [list $slack [path_key $path_end start] [path_key $path_end end]]
+      set worst [list $slack $start $end]
     }
   }
 
@@ -390,9 +409,9 @@ foreach segment $segments {
   set bit_count [dict size $bits]
   set row [list $bus $name $from_label {*}[lmap x [x_spread $from [lindex $from_spec 0]] {format %.1f $x}] \
     $to_label {*}[lmap x [x_spread $to [lindex $to_spec 0]] {format %.1f $x}] [llength $from] [llength $to] \
-    $bit_count [llength $path_ends] [dict size $segment_nets] $wire \
+    $bit_count [llength $records] [dict size $segment_nets] $wire \
     [format %.1f [expr {$length_sum / $bit_count / $dbu}]] [format %.1f [expr {double($longest_length) / $dbu}]] \
-    {*}$shares [format %.2f [expr {double($repeater_sum) / [llength $path_ends]}]] $longest_repeaters \
+    {*}$shares [format %.2f [expr {double($repeater_sum) / [llength $records]}]] $longest_repeaters \
     $longest_gates [format %.1f $longest_distance] \
     [format %.1f [expr {$longest_distance / ($longest_repeaters + 1)}]] \
     [format %.1f [lindex $worst 0]] [lindex $worst 1] [lindex $worst 2]]
