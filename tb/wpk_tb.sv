@@ -334,6 +334,9 @@ module wpk_tb;
   int constant_range;
   int hammer_wave;
   int hammer_attr;
+  bit hammer_kind;
+  int hammer_comp;
+  logic [7:0] hammer_views;
   int launched [$];
   int launch_count;
   int launch_edge;
@@ -459,11 +462,11 @@ module wpk_tb;
         found = 1;
       end else if (hammer_wave >= 0 && cluster_live[hammer_wave] && !cluster_retiring[hammer_wave]) begin
         request.wave = hammer_wave;
-        request.kind = 0;
+        request.kind = hammer_kind;
         request.index = hammer_attr;
-        request.comp = 0;
+        request.comp = hammer_comp;
         request.group = 0;
-        request.views = 8'h00;
+        request.views = hammer_views;
         found = 1;
       end else if (auto_reads && !in_reset) begin
         chosen = -1;
@@ -2013,6 +2016,22 @@ module wpk_tb;
     control_write(32'h0);
     status_check(256, 0, 0, 0);
 
+    // Drive a CONTROL write on the bus with apb_psel low: it must not land
+    while (apb_busy) @(posedge apb_clk);
+    apb_busy = 1;
+    for (int k = 0; k < 12; k++) begin
+      @(negedge apb_clk);
+      apb_penable <= k % 3 != 0;
+      apb_pwrite <= 1'b1;
+      apb_paddr <= ADDR_CONTROL;
+      apb_pwdata <= 32'h3;
+    end
+    @(negedge apb_clk);
+    apb_penable <= 1'b0;
+    apb_busy = 0;
+    register_read(ADDR_CONTROL, value);
+    if (value[1:0] != 0) fail($sformatf("CONTROL reads %h after bus activity with apb_psel low", value));
+
     // ALLOC_HOLD
     control_write(32'h2);
     register_read(ADDR_CONTROL, value);
@@ -2083,6 +2102,42 @@ module wpk_tb;
     // The same constants through the read path
     probe_wave(wave);
     if (wave >= 0) constants_read_back(wave, 9, 9);
+
+    // One bubble for a constant write while reads keep only the view's other macro busy. A 64-bit word
+    // holds x with y and z with w, so reads of x leave the word of z and w free, and reads of w that of x and y.
+    if (wave >= 0) begin
+      for (int k = 0; k < 8; k++) begin
+        int comp;
+        int low_before;
+        int low;
+        comp = k < 4 ? 2 + k % 2 : k % 2;
+        hammer_kind = 1;
+        hammer_attr = 9;
+        hammer_comp = k < 4 ? 0 : 3;
+        hammer_views = 8'b11_10_01_00;
+        hammer_wave = wave;
+        wait_cycles(8);
+        low_before = rdreq_low_cycles;
+        constant_write(k % 4, 20 + k, comp, random_word(), written);
+        wait_cycles(4);
+        low = rdreq_low_cycles - low_before;
+        hammer_wave = -1;
+        $display("[%0d] constant write %0d.%0d.%0d against reads of component %0d: rdreq_ready low in %0d cycles",
+                 cycle, k % 4, 20 + k, comp, hammer_comp, low);
+        if (low != 1) fail($sformatf("constant write to component %0d took %0d read bubbles while reads hit component %0d, expected 1",
+                                     comp, low, hammer_comp));
+        wait_cycles(10);
+      end
+      hammer_kind = 0;
+      hammer_comp = 0;
+      hammer_views = 8'h00;
+
+      // The wave map and the written constants after the accesses
+      foreach (cluster_order[i]) begin
+        if (cluster_live[cluster_order[i]]) read_wave(cluster_order[i]);
+      end
+      constants_read_back(wave, 20, 27);
+    end
 
     // Each error flag on its own, read back and cleared one at a time
     begin
@@ -2381,6 +2436,9 @@ module wpk_tb;
     constant_range = 8;
     hammer_wave = -1;
     hammer_attr = 0;
+    hammer_kind = 0;
+    hammer_comp = 0;
+    hammer_views = 8'h00;
     launch_count = 0;
     launch_edge = -1;
     lanes = 0;
