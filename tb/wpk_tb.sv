@@ -303,6 +303,7 @@ module wpk_tb;
   int retire_queue [$];
   int quad_taken_edge [2];
   int setup_taken_edge;
+  int setup_edges [$];
   int alloc_taken_edge;
   int rdreq_taken_edge;
   int retire_taken_edge;
@@ -777,6 +778,8 @@ module wpk_tb;
 
     if (setup_valid === 1'b1 && setup_ready === 1'b1) begin
       setup_taken_edge = cycle;
+      setup_edges.push_back(cycle);
+      if (setup_edges.size() > 64) void'(setup_edges.pop_front());
       if (cycle >= measure_start && cycle < measure_end) measured_setups++;
       model.setup_take(setup_slot, setup_attr, setup_last, setup_data);
     end
@@ -1493,6 +1496,56 @@ module wpk_tb;
     finish_slot(slot, first_new, 1, "reserved quad bits");
     error_read_check();
     error_clear(6'b000010);
+
+    // Every attribute of slots whose address bits alternate, so that each bank address bit is seen both ways
+    begin
+      int patterns [$];
+      patterns = {8'h55, 8'hAA};
+      foreach (patterns[k]) begin
+        int high;
+        int found [$];
+        high = patterns[k];
+        found = parked.find_first_index(item) with (item == high);
+        if (found.size() == 0) begin
+          fail($sformatf("slot %0h is not parked", high));
+          continue;
+        end
+        parked.delete(found[0]);
+        for (int a = 0; a < 8; a++) setup_push(high, a, a == 7, random_planes());
+        first_new = launch_count;
+        quads_push(0, high, 2, 1, 4'hF);
+        quads_push(1, high, 1, 1, 4'hF);
+        finish_slot(high, first_new, 1, $sformatf("all attributes of slot %0h", high));
+        parked.push_back(high);
+      end
+    end
+
+    // Single-beat primitives are taken one per cycle while no bank is read. Two rounds over the eight
+    // attributes, so that every bank holds another slot's beat when a last beat arrives.
+    begin
+      int quick [$];
+      int back [$];
+      for (int i = 0; i < 16; i++) quick.push_back(parked.pop_front());
+      wait_cycles(20);
+      setup_edges.delete();
+      for (int i = 0; i < 16; i++) setup_push(quick[i], i % 8, 1, random_planes());
+      wait_ports_empty(100);
+      $display("[%0d] sixteen last beats over eight attributes taken at %p", cycle, setup_edges);
+      if (setup_edges.size() != 16) fail($sformatf("%0d of 16 setup beats seen", setup_edges.size()));
+      for (int i = 1; i < setup_edges.size(); i++) begin
+        if (setup_edges[i] != setup_edges[i - 1] + 1) begin
+          fail($sformatf("setup beat %0d for attribute %0d taken %0d cycles after the one before, expected 1",
+                         i, i % 8, setup_edges[i] - setup_edges[i - 1]));
+        end
+      end
+      foreach (quick[i]) begin
+        mark_push(0, quick[i]);
+        mark_push(1, quick[i]);
+      end
+      wait_ports_empty(100);
+      grant(16, back);
+      foreach (back[i]) parked.push_back(back[i]);
+    end
 
     // Beats for a slot not granted
     begin
