@@ -1972,6 +1972,51 @@ module wpk_tb;
     constant_read_check(2, 5, 1);
     constant_read_check(3, 127, 3);
     settle(500);
+    test_mode_round();
+  endtask
+
+  // Under test_mode both resets act without their synchronizers; the block must still work
+  task automatic test_mode_round();
+    logic [31:0] value;
+    int slots [$];
+    int first_new;
+    bit written;
+    wait_cycles(10);
+    #(period_ns * 0.2);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    @(posedge clk);
+    #(period_ns * 0.5);
+    $display("[%0d] both resets asserted under test_mode", cycle);
+    rst_n = 0;
+    apb_rst_n = 0;
+    repeat (3) @(posedge apb_clk);
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1;
+    apb_rst_n = 1;
+    $display("[%0d] both resets released under test_mode", cycle);
+
+    // Registers, a constant and one primitive, all served
+    repeat (4) @(posedge apb_clk);
+    register_read(ADDR_ID, value);
+    if (value[23:16] != 8'h57 || value[7:0] != contexts) fail($sformatf("ID reads %h under test_mode", value));
+    status_check(256, 0, 0, 0);
+    constant_write(1, 40, 2, random_word(), written);
+    if (!written) fail("constant write under test_mode was not served");
+    constant_read_check(1, 40, 2);
+    grant(1, slots);
+    if (slots.size() == 1) begin
+      setup_push(slots[0], 3, 1, random_planes());
+      first_new = launch_count;
+      quads_push(0, slots[0], 5, 1, 4'hF);
+      quads_push(1, slots[0], 4, 1, 4'hF);
+      wait_launches(first_new + 1, 200);
+    end
+    settle(500);
+    #(period_ns * 0.2);
+    test_mode = 1'b0;
+    $display("[%0d] test_mode cleared", cycle);
   endtask
 
   task automatic run_apb_reset();
