@@ -59,7 +59,12 @@
       "tb/wpk_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/model_flag_at_acceptance.txt",
+      "tests/cases/model_hold_at_mark.txt",
+      "tests/cases/model_hold_without_written.txt",
+      "tests/cases/model_three_event_update.txt"
+    ],
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [

@@ -1613,6 +1613,394 @@ module wpk_tb;
     end
   endtask
 
+  // Directed cases from the protocol models
+  typedef struct {
+    int cycle;
+    string name;
+    int slot;
+    int attr;
+    bit last;
+    bit quad;
+    bit mark;
+    int wave;
+    bit kind;
+    int index;
+  } case_event_t;
+
+  function automatic void split_words(input string line, output string words [$]);
+    string word;
+    words.delete();
+    word = "";
+    // Compare byte codes: not every simulator reads the \r escape
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == 8'd32 || line[i] == 8'd9 || line[i] == 8'd10 || line[i] == 8'd13) begin
+        if (word.len() != 0) words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, string'(line[i])};
+      end
+    end
+    if (word.len() != 0) words.push_back(word);
+  endfunction
+
+  // Read one case file; every line must parse
+  function automatic bit load_case(input string path, output case_event_t events [$]);
+    int file;
+    string line;
+    string words [$];
+    case_event_t event_now;
+    bit ok;
+    events.delete();
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("case %s cannot be opened", path));
+      return 0;
+    end
+    ok = 1;
+    while (!$feof(file)) begin
+      line = "";
+      if ($fgets(line, file) == 0) break;
+      split_words(line, words);
+      if (words.size() == 0 || words[0][0] == "#") continue;
+      event_now.cycle = words[0].atoi();
+      event_now.name = words.size() > 1 ? words[1] : "";
+      event_now.slot = -1;
+      event_now.attr = 0;
+      event_now.last = 0;
+      event_now.quad = 0;
+      event_now.mark = 0;
+      event_now.wave = -1;
+      event_now.kind = 0;
+      event_now.index = 0;
+      for (int i = 2; i < words.size(); i++) begin
+        string key;
+        string value;
+        int equals;
+        equals = -1;
+        for (int c = 0; c < words[i].len(); c++) begin
+          if (equals < 0 && words[i][c] == "=") equals = c;
+        end
+        if (equals <= 0) begin
+          ok = 0;
+          continue;
+        end
+        key = words[i].substr(0, equals - 1);
+        value = words[i].substr(equals + 1, words[i].len() - 1);
+        case (key)
+          "slot": event_now.slot = value.atoi();
+          "attr": event_now.attr = value.atoi();
+          "last": event_now.last = value.atoi() != 0;
+          "end": event_now.mark = value.atoi() != 0;
+          "beat": begin
+            event_now.quad = value == "quad";
+            if (value != "quad" && value != "empty") ok = 0;
+          end
+          "wave": begin
+            if (value.len() > 1 && value[0] == "#") event_now.wave = value.substr(1, value.len() - 1).atoi();
+            else ok = 0;
+          end
+          "kind": event_now.kind = value.atoi() != 0;
+          "index": event_now.index = value.atoi();
+          default: ok = 0;
+        endcase
+      end
+      case (event_now.name)
+        "alloc_take", "setup", "quad0", "quad1": if (event_now.slot < 0 || event_now.slot > 255) ok = 0;
+        "rdreq", "retire": if (event_now.wave < 0) ok = 0;
+        "wave_ready", "check": ;
+        default: ok = 0;
+      endcase
+      if (events.size() != 0 && event_now.cycle < events[events.size() - 1].cycle) ok = 0;
+      if (!ok) begin
+        fail($sformatf("case %s: cannot read line '%s'", path, line));
+        $fclose(file);
+        return 0;
+      end
+      events.push_back(event_now);
+    end
+    $fclose(file);
+    if (events.size() == 0 || events[events.size() - 1].name != "check") begin
+      fail($sformatf("case %s does not end with a check", path));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic pulse_core_reset();
+    @(posedge clk);
+    #(period_ns * 0.5);
+    rst_n = 0;
+    repeat (4) @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1;
+  endtask
+
+  // Replay a case from a fresh reset. Loaded, an older wave reads the bank of the case's first setup beat in
+  // every cycle, and the case's slots are the ones granted in their order. After the check every offer is
+  // taken, so a slot freed early shows up as an offer of a slot still held, and a case slot that comes back
+  // gets a new owner whose planes are read as soon as its wave launches.
+  task automatic replay_case(input string path, input bit loaded);
+    case_event_t events [$];
+    case_event_t waiting [$];
+    int slot_map [256];
+    int expected_takes [$];
+    int case_slots [$];
+    int case_attrs [256][$];
+    bit renewed [256];
+    int renewed_count;
+    int renewed_waves;
+    int base;
+    int launch_base;
+    int seen_launches;
+    int reader;
+    int reader_wave;
+    int next_event;
+    int wave_ready_until;
+    int stop;
+    int parked [$];
+    int slots [$];
+    int errors_before;
+    int errors_after;
+    string name;
+
+    if (!load_case(path, events)) return;
+    errors_before = 0;
+    for (int b = 0; b < 6; b++) errors_before += model.error_events[b];
+    name = path;
+    if (loaded) name = {path, " under reads"};
+    for (int s = 0; s < 256; s++) begin
+      slot_map[s] = -1;
+      renewed[s] = 0;
+    end
+    pulse_core_reset();
+    reader = -1;
+    reader_wave = -1;
+    if (loaded) begin
+      int bank;
+      bank = 0;
+      foreach (events[i]) begin
+        if (events[i].name == "setup") begin
+          bank = events[i].attr;
+          break;
+        end
+      end
+      wave_ready_wanted = 1;
+      grant(1, slots);
+      reader = slots[0];
+      for (int a = 0; a < 8; a++) setup_push(reader, a, a == 7, random_planes());
+      quads_push(0, reader, 2, 1, 4'hF);
+      quads_push(1, reader, 2, 1, 4'hF);
+      wait_launches(launch_count + 1, 200);
+      reader_wave = launched[launched.size() - 1];
+      cluster_keep[reader_wave] = 1;
+      hammer_kind = 0;
+      hammer_attr = bank;
+      hammer_wave = reader_wave;
+      wait_cycles(6);
+    end
+
+    // Cycle 0 is the first cycle with alloc_valid at 1
+    wave_ready_wanted = 0;
+    stop = cycle + 100;
+    do begin
+      @(edge_done);
+      #(period_ns * 0.25);
+    end while (alloc_valid !== 1'b1 && cycle < stop);
+    if (alloc_valid !== 1'b1) begin
+      fail($sformatf("%s: no slot offered after the reset", name));
+      return;
+    end
+    base = cycle;
+    launch_base = launch_count;
+    seen_launches = launch_count;
+    wave_ready_until = -1;
+    next_event = 0;
+    $display("[%0d] %s: cycle 0 of the case", cycle, name);
+
+    // Drive each event in its cycle; an event that names a wave waits for its launch
+    while (1) begin
+      int k;
+      k = cycle - base;
+      // Name the case's slots as they are granted, before this cycle's events use them
+      while (granted_list.size() != 0) begin
+        int taken;
+        int wanted;
+        taken = granted_list.pop_front();
+        if (expected_takes.size() == 0) begin
+          parked.push_back(taken);
+          continue;
+        end
+        wanted = expected_takes.pop_front();
+        if (!loaded && taken != wanted) fail($sformatf("%s: slot %0d granted, the case names slot %0d", name, taken, wanted));
+        if (loaded && slot_map[wanted] >= 0 && slot_map[wanted] != taken) fail($sformatf("%s: slot %0d granted while slot %0d was on offer", name, taken, slot_map[wanted]));
+        slot_map[wanted] = taken;
+        case_slots.push_back(taken);
+      end
+      while (next_event < events.size() && events[next_event].cycle <= k && events[next_event].name != "check") begin
+        case_event_t e;
+        int slot;
+        e = events[next_event];
+        next_event++;
+        slot = e.slot >= 0 && slot_map[e.slot] >= 0 ? slot_map[e.slot] : e.slot;
+        case (e.name)
+          "alloc_take": begin
+            // Under reads the case's slot is the one on offer, so beats of the same cycle can name it
+            if (loaded && expected_takes.size() == 0 && alloc_valid === 1'b1) slot_map[e.slot] = alloc_slot;
+            expected_takes.push_back(e.slot);
+            alloc_wanted++;
+          end
+          "setup": begin
+            setup_push(slot, e.attr, e.last, random_planes());
+            case_attrs[slot].push_back(e.attr);
+          end
+          "quad0", "quad1": begin
+            int port;
+            port = e.name == "quad0" ? 0 : 1;
+            quad_queue[port].push_back(quad_beat(slot, random_below(4), e.quad ? 16'hFFFF : 16'h0000, e.mark));
+          end
+          "wave_ready": begin
+            wave_ready_wanted = 1;
+            wave_ready_until = launch_count + 1;
+          end
+          default: waiting.push_back(e);
+        endcase
+      end
+      if (wave_ready_until >= 0 && launch_count >= wave_ready_until) begin
+        wave_ready_wanted = 0;
+        wave_ready_until = -1;
+      end
+      replay_waiting(waiting, launch_base);
+
+      if (next_event < events.size() && events[next_event].name == "check" && events[next_event].cycle <= k) break;
+      @(edge_done);
+      #(period_ns * 0.25);
+    end
+
+    // Check: finish every primitive, take every offer, read and retire the case's waves one at a time
+    $display("[%0d] %s: check at case cycle %0d", cycle, name, cycle - base);
+    wave_ready_wanted = 1;
+    alloc_wanted = 1000;
+    stop = cycle + 100;
+    while ((quad_queue[0].size() != 0 || quad_queue[1].size() != 0 || setup_queue.size() != 0
+            || quad_valid[0] || quad_valid[1] || setup_valid) && cycle < stop) @(edge_done);
+    foreach (case_slots[i]) begin
+      int s;
+      s = case_slots[i];
+      if (!model.granted[s]) continue;
+      if (!model.last_taken[s]) setup_push(s, 0, 1, random_planes());
+      for (int p = 0; p < 2; p++) begin
+        if (!model.mark[s][p]) mark_push(p, s);
+      end
+    end
+    renewed_count = 0;
+    renewed_waves = 0;
+    stop = cycle + 1500;
+    while (cycle < stop && (renewed_count < case_slots.size() || waiting.size() != 0)) begin
+      int oldest;
+      replay_waiting(waiting, launch_base);
+
+      // A case slot that comes back gets a new owner at once
+      while (granted_list.size() != 0) begin
+        int taken;
+        bit is_case;
+        taken = granted_list.pop_front();
+        is_case = 0;
+        foreach (case_slots[i]) begin
+          if (case_slots[i] == taken && !renewed[taken]) is_case = 1;
+        end
+        if (!is_case) begin
+          parked.push_back(taken);
+          continue;
+        end
+        renewed[taken] = 1;
+        renewed_count++;
+        if (case_attrs[taken].size() == 0) case_attrs[taken].push_back(0);
+        foreach (case_attrs[taken][i]) setup_push(taken, case_attrs[taken][i], i == case_attrs[taken].size() - 1, random_planes());
+        quads_push(0, taken, 2, 1, 4'hF);
+        quads_push(1, taken, 1, 1, 4'hF);
+        $display("[%0d] %s: slot %0d back, new owner", cycle, name, taken);
+      end
+
+      // Read the new owners' planes as soon as their waves launch
+      while (seen_launches < launch_count) begin
+        int id;
+        id = launched[seen_launches];
+        seen_launches++;
+        if (renewed[model.wave_slot[id]]) begin
+          read_wave(id);
+          renewed_waves++;
+        end
+      end
+
+      // Retire the oldest case wave whose reads are done
+      oldest = -1;
+      foreach (cluster_order[i]) begin
+        int id;
+        id = cluster_order[i];
+        if (oldest < 0 && id != reader_wave && cluster_live[id] && !cluster_retiring[id] && !renewed[model.wave_slot[id]]) oldest = id;
+      end
+      if (oldest >= 0 && read_queue.size() == 0 && waiting.size() == 0) begin
+        read_wave(oldest);
+        retire_after_reads(oldest);
+        wait_cycles(8);
+      end else begin
+        @(edge_done);
+      end
+    end
+    alloc_wanted = 0;
+    wait_cycles(2);
+    while (granted_list.size() != 0) parked.push_back(granted_list.pop_front());
+    if (renewed_count < case_slots.size()) fail($sformatf("%s: %0d of %0d case slots came back", name, renewed_count, case_slots.size()));
+    stop = cycle + 300;
+    while (renewed_waves < renewed_count && cycle < stop) begin
+      while (seen_launches < launch_count) begin
+        int id;
+        id = launched[seen_launches];
+        seen_launches++;
+        if (renewed[model.wave_slot[id]]) begin
+          read_wave(id);
+          renewed_waves++;
+        end
+      end
+      @(edge_done);
+    end
+    if (renewed_waves < renewed_count) fail($sformatf("%s: %0d of %0d new owners launched", name, renewed_waves, renewed_count));
+    while (read_queue.size() != 0 && cycle < stop) @(edge_done);
+    hammer_wave = -1;
+    if (reader_wave >= 0) cluster_keep[reader_wave] = 0;
+    release_parked(parked);
+    settle(2000);
+    leak_check();
+    errors_after = 0;
+    for (int b = 0; b < 6; b++) errors_after += model.error_events[b];
+    if (errors_after != errors_before) fail($sformatf("%s: %0d error flags raised by a legal case", name, errors_after - errors_before));
+    $display("[%0d] %s: replayed", cycle, name);
+  endtask
+
+  // Reads and retires of the case that name a wave wait for its launch
+  task automatic replay_waiting(ref case_event_t waiting [$], input int launch_base);
+    for (int i = 0; i < waiting.size(); i++) begin
+      case_event_t e;
+      int id;
+      e = waiting[i];
+      if (launch_count <= launch_base + e.wave) continue;
+      id = launched[launch_base + e.wave];
+      if (e.name == "rdreq") begin
+        read_request_t request;
+        request = random_read(id);
+        request.kind = e.kind;
+        if (!e.kind) request.index = e.index;
+        read_queue.push_back(request);
+      end else begin
+        if (read_queue.size() != 0 || cluster_outstanding[id] != 0 || !cluster_live[id] || cluster_retiring[id]) continue;
+        cluster_retiring[id] = 1;
+        retire_queue.push_back(id);
+      end
+      waiting.delete(i);
+      i--;
+    end
+  endtask
+
   // Two closes, completion and a retire on one slot, with the retire swept across the cycle
   task automatic run_count();
     int parked [$];
@@ -1620,6 +2008,18 @@ module wpk_tb;
     int first_new;
     int older;
     int plan;
+    string cases [$];
+
+    // The protocol models' counterexamples, as written and under reads
+    cases.push_back("tests/cases/model_flag_at_acceptance.txt");
+    cases.push_back("tests/cases/model_hold_at_mark.txt");
+    cases.push_back("tests/cases/model_hold_without_written.txt");
+    cases.push_back("tests/cases/model_three_event_update.txt");
+    foreach (cases[i]) begin
+      replay_case(cases[i], 0);
+      replay_case(cases[i], 1);
+    end
+
     park_all(parked);
     slot = parked.pop_front();
     for (int offset = -4; offset <= 6; offset++) begin
