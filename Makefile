@@ -10,6 +10,7 @@ all: finish
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/bus_plan.mk
 -include tb/bench.mk
 include flow/flow.mk
 -include model/model.mk
