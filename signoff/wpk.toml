@@ -3,10 +3,15 @@ include = "signoff/wpk.limits.toml"
 design = "design.json"
 patience = 3
 
+# Where the flow leaves its results; -D points a run at a saved copy
+[vars]
+synth_dir = "build/wpk/synth"
+layout_dir = "build/wpk/layout"
+
 [files]
-synth = "build/wpk/synth/wpk.v"
-def = "build/wpk/layout/6_final.def"
-gds = "build/wpk/layout/6_final.gds"
+synth = "$synth_dir/wpk.v"
+def = "$layout_dir/6_final.def"
+gds = "$layout_dir/6_final.gds"
 
 [[mode]]
 name = "func"
