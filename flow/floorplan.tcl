@@ -93,11 +93,12 @@ set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set pair_width [expr {2 * $bank_width + $bank_channel}]
 set pairs [expr {[llength $bank_macros] / 2}]
-set row_start [expr {$core_llx + ($core_urx - $core_llx - $pairs * $pair_width) / 2}]
+set row_start [expr {$core_llx + ($core_urx - $core_llx - $pairs * $pair_width - ($pairs - 1) * $macro_joint) / 2}]
 set bank_y [snap_down [expr {$core_ury - $bank_height}] 0.048]
 set channels {}
 
-# Face the pin edges of each pair across its channel
+# Face the pin edges of each pair across its channel.
+# Pairs stand a joint apart, since the macros' M4 edges closer than that break the spacing rules.
 set x [snap $row_start $site_width $core_llx]
 foreach {west east} $bank_macros {
   set channel_x [expr {$x + $bank_width}]
@@ -107,7 +108,7 @@ foreach {west east} $bank_macros {
   lappend channels [list $channel_x $bank_y $east_x $core_ury]
   puts [format "floorplan: banks %d and %d at x %.3f, channel %.3f um" \
     [lindex $west 0] [lindex $east 0] $x [expr {$east_x - $channel_x}]]
-  set x [snap_up [expr {$east_x + $bank_width}] $site_width $core_llx]
+  set x [snap_up [expr {$east_x + $bank_width + $macro_joint}] $site_width $core_llx]
 }
 
 # Place the view constants in two rows of four against the south edge, east third
@@ -115,7 +116,7 @@ set const_macros [instances_of fakeram7_128x64]
 set const_master [[lindex $const_macros 0] getMaster]
 set const_width [expr {[$const_master getWidth] / double($dbu)}]
 set const_height [expr {[$const_master getHeight] / double($dbu)}]
-set const_pair [expr {2 * $const_width + $bank_channel}]
+set const_pair [expr {2 * $const_width + $bank_channel + $macro_joint}]
 set const_start [expr {$core_urx - $const_east_gap - 2 * $const_pair}]
 set const_y [expr {ceil($core_lly / 0.048) * 0.048}]
 foreach inst $const_macros index {0 1 2 3 4 5 6 7} {
@@ -129,20 +130,20 @@ foreach inst $const_macros index {0 1 2 3 4 5 6 7} {
     set orient MY
   }
   set x [snap $x $site_width $core_llx]
-  set y [expr {$const_y + $row * $const_height}]
+  set y [snap_up [expr {$const_y + $row * ($const_height + $macro_joint)}] 0.048]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
 }
 for {set pair 0} {$pair < 2} {incr pair} {
   set channel_x [snap [expr {$const_start + $pair * $const_pair + $const_width}] $site_width $core_llx]
   lappend channels [list $channel_x $const_y [expr {$channel_x + $bank_channel}] \
-    [expr {$const_y + 2 * $const_height}]]
+    [expr {$const_y + 2 * $const_height + $macro_joint}]]
 }
 
 # Place the wave map near the east edge, pins towards the read-request pins
 set map [lindex [instances_of fakeram7_64x28] 0]
 set map_width [expr {[[$map getMaster] getWidth] / double($dbu)}]
 set map_x [snap [expr {$core_urx - $map_east_gap - $map_width}] $site_width $core_llx]
-set map_y [snap [expr {$const_y + 2 * $const_height + $map_north_gap}] 0.048]
+set map_y [snap [expr {$const_y + 2 * $const_height + $macro_joint + $map_north_gap}] 0.048]
 place_macro -macro_name [$map getName] -location [list $map_x $map_y] -orientation MY
 
 foreach inst [$block getInsts] {

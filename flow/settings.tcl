@@ -69,6 +69,7 @@ set row_height 0.27
 set site_width 0.054
 set macro_halo 1.08
 set bank_channel 10.0
+set macro_joint 0.216
 set const_east_gap 36.0
 set map_east_gap 36.0
 set map_north_gap 8.0
@@ -108,6 +109,29 @@ set m9_resistance 8.9e-3
 set place_density 0.62
 set setup_margin 10
 set slow_corner slow
+
+# Clock tree
+set clock_wire_layer M5
+set trunk_cell BUFx24_ASAP7_75t_SL
+set trunk_step 135.0
+set tree_cells {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set tree_max_skew 30
+set tree_max_slew 60
+set apb_clock_cell BUFx4_ASAP7_75t_L
+set macro_clock_cell BUFx8_ASAP7_75t_L
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_buffer_percent 30
+
+# Routing
+set route_adjustment {M2-M7 0.1}
+set route_iterations 100
+set filler_cells {}
+foreach vt $vt_tags {
+  foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${filler}_ASAP7_75t_$vt
+  }
+}
 
 # Picture
 set image_pixels 3000

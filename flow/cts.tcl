@@ -1,0 +1,188 @@
+# Clock tree
+
+set previous_stage 3_place
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $layout_dir/reports
+file mkdir $reports
+
+# Take the router's own repair settings, if the make include names them
+if {[info exists ::env(WPK_CTS_HOOK)] && $::env(WPK_CTS_HOOK) ne ""} {
+  source $::env(WPK_CTS_HOOK)
+}
+
+# Estimate clock wires on M5, whose resistance is a third of the platform's default
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the SRAM clock pins off the clock net, to hang them on the register tree later.
+# The tree builder would otherwise give the macros a tree of their own, far ahead of their registers.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] ne "NULL"} {
+    lappend macro_clocks $pin
+    $pin disconnect
+  }
+}
+puts "cts: [llength $macro_clocks] SRAM clock pins taken off the clock net"
+
+# Run a trunk of buffers from the west clock pin to the centre of the block
+set clock_port [$block findBTerm clk]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set trunk_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set centre_x [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
+set trunk_net [$clock_port getNet]
+set trunk_cells {}
+set stages [expr {int(ceil($centre_x / $trunk_step))}]
+for {set stage 0} {$stage <= $stages} {incr stage} {
+  set x [expr {$stage == 0 ? 2.0 : $centre_x * $stage / $stages}]
+  set buffer [insert_buffer -buffer_cell $trunk_cell -net [$trunk_net getName] -location [list $x $trunk_y] \
+    -buffer_name clk_trunk_$stage -net_name clk_trunk_$stage]
+  set inst [$block findInst [get_full_name $buffer]]
+  lappend trunk_cells $inst
+  set trunk_net [[$inst findITerm Y] getNet]
+}
+detailed_placement
+
+# Keep the trunk as built; its last net is left free for the tree
+set_dont_touch [get_nets [[$clock_port getNet] getName]]
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+  set_dont_touch [get_cells [$inst getName]]
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne $trunk_net} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+puts "cts: trunk of [llength $trunk_cells] buffers to [format %.1f $centre_x] um, tree from net [$trunk_net getName]"
+
+# Build the tree below the trunk and behind the clock gates, balanced as one
+clock_tree_synthesis -buf_list $tree_cells -root_buf $trunk_cell -max_skew $tree_max_skew -max_slew $tree_max_slew
+
+# Give the APB clock a buffer if the builder left its registers on the port
+set apb_net [[$block findBTerm apb_clk] getNet]
+set apb_direct 0
+foreach pin [$apb_net getITerms] {
+  if {[[$pin getMTerm] getName] eq "CLK"} {
+    incr apb_direct
+  }
+}
+if {$apb_direct} {
+  insert_buffer -buffer_cell $apb_clock_cell -net [$apb_net getName] -buffer_name apb_clk_root -net_name apb_clk_root
+  puts "cts: apb_clk had no tree, $apb_direct registers now behind one buffer"
+}
+
+# Follow a clock net up to the trunk: 1 when no clock gate and an even number of inverters lie between
+proc ungated_clock {net trunk_cells} {
+  set inverters 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {$inst in $trunk_cells} {
+      return [expr {$inverters % 2 == 0}]
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match INV* $master] || [string match CKINV* $master]} {
+      incr inverters
+    } elseif {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+# Collect the tree's ungated leaves, each a buffer that drives register clock pins
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {!([string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master])} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set registers 0
+  foreach pin [$net getITerms] {
+    set load [[[$pin getInst] getMaster] getName]
+    if {[[$pin getMTerm] getName] eq "CLK" && ([string match *DFF* $load] || [string match SDF* $load])} {
+      incr registers
+    }
+  }
+  if {$registers && [ungated_clock $net $trunk_cells]} {
+    lappend leaves [list $inst $net]
+  }
+}
+puts "cts: [llength $leaves] ungated leaves of the register tree"
+
+# Hang each SRAM clock pin on the register tree: a buffer of its own at the pin,
+# fed from the nearest net that feeds ungated leaves, so that it sits at the leaves' depth
+set parents {}
+foreach leaf $leaves {
+  set parent [[[lindex $leaf 0] findITerm A] getNet]
+  if {[$parent getFirstOutput] ne "NULL" && [lsearch -exact $parents $parent] < 0} {
+    lappend parents $parent
+  }
+}
+foreach pin $macro_clocks {
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach parent $parents {
+    lassign [[[$parent getFirstOutput] getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set chosen $parent
+    }
+  }
+  $pin connect $chosen
+  set macro [[$pin getInst] getName]
+  insert_buffer -buffer_cell $macro_clock_cell -load_pins [get_pins $macro/clk] \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name clk_macro -net_name clk_macro
+  puts [format "cts: %s clocked from %s, %.1f um away" $macro [$chosen getName] [expr {$best / double($dbu)}]]
+}
+detailed_placement
+
+# Time against the built tree: port budgets now refer to a register's clock pin
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+clock_reports $reports/cts_clock_before_repair.rpt
+puts "cts: before repair"
+corner_slacks cts_tree $reports
+
+# Repair setup, then hold with a margin at both corners.
+# Free the delay cells for hold, since scan paths and SRAM inputs need several buffers' delay each.
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+set violations [placement_violations $reports/cts_violations.rpt]
+puts "cts: placement violations $violations"
+
+# Save the tree
+write_db $layout_dir/4_cts.odb
+write_def $layout_dir/4_cts.def
+write_sdc $layout_dir/4_cts.sdc
+
+# Report timing, the tree and area
+estimate_parasitics -placement
+clock_reports $reports/cts_clock.rpt
+report_design_area
+corner_slacks cts $reports
+if {$violations} {
+  error "cts: $violations placement violations"
+}
