@@ -3,3 +3,6 @@ place-01,2026-12-21,5fc9d6f,place,-3210.9,-40008.3,-2.2,0,,56290
 place-02,2026-12-21,41e0a1a,place,-27.7,-247.4,0.3,0,,56573
 place-03,2026-12-21,41e0a1a,place,-45.2,-154.8,0.8,0,,56588
 place-04,2026-12-21,b9f5388,place,-23.0,-32.0,-7.3,0,,54740
+cts-01,2026-12-21,2d78647,cts,-35.6,-376.8,6.4,,,56233
+route-01,2026-12-21,2d78647,route,-6.0,-6.0,-9.0,1796,22,56233
+route-02,2026-12-21,b07729d,route,-9.6,-9.6,2.4,2,0,56969
