@@ -33,7 +33,7 @@ all ports (``wave_ready`` into the launch data gate's enable, and
      336.6 1228.6   clock network delay (propagated)
 
 Hold repair with the platform's cell list stopped at its buffer cap
-(RSZ-0508) after 19,297 buffers and left -46.4 ps, mostly on scan paths
+after 19,297 buffers and left -46.4 ps, mostly on scan paths
 between branches.
 
 Fix
@@ -45,8 +45,7 @@ alone, which then met hold with 10,814 buffers. The trunk was cut from six
 tree takes SLVT buffers, and the net from the pin to the first trunk
 buffer is kept from the builder, which had buffered it again. That took
 the insertion delay to 355 to 381 ps and the worst slack to -35.6 ps. A
-tree that waits for late inputs (``-latency_for_inputs auto``) changed
-nothing and was left out.
+tree that waits for late inputs changed nothing and was left out.
 
 .. list-table::
    :header-rows: 1
