@@ -13,6 +13,7 @@ module wpk_reset_sync (
   logic reset_meta;
   logic reset_hold;
   logic reset_sync;
+  logic test_mode_n;
 
   // Assert asynchronously so outputs drop before the next edge
   always_ff @(posedge clk or negedge rst_n) begin
@@ -34,7 +35,28 @@ module wpk_reset_sync (
     reset_sync <= reset_hold;
   end
 
-  assign gate_n = test_mode ? rst_n : gate_sync;
-  assign reset_n = test_mode ? rst_n : reset_sync;
+  // Bypass both outputs under test_mode
+  // Kit cells keep the bypass apart from the logic that the resets drive. Left to synthesis, the select
+  // merged into complex gates where holding test_mode at 0 no longer cuts the raw reset from the registers.
+  INVx1_ASAP7_75t_R u_test_mode_n (
+    .Y (test_mode_n),
+    .A (test_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_gate_bypass (
+    .Y  (gate_n),
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (test_mode_n),
+    .B2 (gate_sync)
+  );
+
+  AO22x1_ASAP7_75t_R u_reset_bypass (
+    .Y  (reset_n),
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (test_mode_n),
+    .B2 (reset_sync)
+  );
 
 endmodule

@@ -18,7 +18,7 @@ TB_RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(o
 else
 TB_RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 endif
-TB_MODELS ?= $(sort $(wildcard sim/macros/*.v)) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TB_MODELS ?= $(sort $(wildcard sim/macros/*.v)) $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 
 # Four-state simulator command: list file, top, seed
 SIM_FOUR_STATE_RUN ?= $(SIM_FOUR_STATE) -f $(1) --top $(2)
