@@ -59,3 +59,39 @@ input_ns = [0.0, 0.36]
 output_ns = [0.0, 0.36]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.gate_meta", "u_core_reset.gate_sync"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset.gate_meta", "u_apb_reset.gate_sync"]
+modes = ["func"]
+reason = "APB reset pin, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.core_request", "u_core_regs.apb_acknowledge", "u_core_reset.reset_sync"]
+reason = "request and acknowledge levels of the APB handshake, and the core's reset state seen by the APB slave"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.core_address", "u_apb_slave.core_write", "u_apb_slave.core_wdata"]
+reason = "held by the APB slave while its request is up; the core reads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.apb_rdata", "u_core_regs.apb_error"]
+reason = "held by the core while its acknowledge is up; the APB slave reads them only on the synchronized acknowledge"
+
+# Inputs that the specification gives no use
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "addresses are of 32-bit words, so the byte offset is ignored; the slave starts on apb_psel and answers only after the handshake into clk, which always falls in the access phase"
