@@ -84,7 +84,12 @@ after the register mean at the slow corner and 10 to 50 ps after it at the
 fast one, against a window of 30 ps. Each SRAM buffer hangs 100 to 180 um
 from the nearest net that feeds ungated leaves, and that wire is the
 difference. Register insertion delay is 369 to 461 ps at the slow corner
-and 247 to 319 ps at the fast one.
+and 247 to 319 ps at the fast one. Feeding each SRAM buffer from one level
+higher in the tree, tried on a copy of the flow, moved the SRAM pins to
+-12.9 to +59.0 ps of the mean at the slow corner and cost 37 ps of routed
+setup on the same two port paths, so it was not taken. A buffer chain
+along the wire, or leaf buffers placed at the bank row before the tree is
+balanced, are the next things to try.
 
 Not checked: sign-off itself. The two overflowing global-route edges, at
 (254.8, 81) and (254.8, 83) um beside the clock root, stayed at every
