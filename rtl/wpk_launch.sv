@@ -144,17 +144,21 @@ module wpk_launch (
 
   logic data_clk;
 
+  // Open the gate from registered state alone
+  // The beat advance depends on wave_ready, which arrives 490 ps into the cycle, and the gate's enable
+  // must settle a setup time before a clock edge that runs ahead of the registers. The advance selects
+  // the register's input instead.
   wpk_clock_gate u_data_gate (
     .clk       (clk),
-    .enable    (start | next_beat),
+    .enable    (pending_q | sending_q),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    if (sending_q & (beat_q != 2'd2)) begin
+    if (next_beat) begin
       wave_data_q <= queue_head_data;
-    end else begin
+    end else if (start) begin
       wave_data_q <= queue_next_data | {250'd0, pending_id_q};
     end
   end

@@ -14,6 +14,7 @@ module wpk_reset_sync (
   logic reset_hold;
   logic reset_sync;
   logic test_mode_n;
+  logic reset_next;
 
   // Assert asynchronously so outputs drop before the next edge
   always_ff @(posedge clk or negedge rst_n) begin
@@ -32,12 +33,16 @@ module wpk_reset_sync (
   always_ff @(posedge clk) begin
     reset_meta <= gate_sync;
     reset_hold <= reset_meta;
-    reset_sync <= reset_hold;
+    reset_sync <= reset_next;
   end
 
-  // Bypass both outputs under test_mode
+  assign reset_n = reset_sync;
+
+  // Bypass the synchronizer under test_mode
   // Kit cells keep the bypass apart from the logic that the resets drive. Left to synthesis, the select
   // merged into complex gates where holding test_mode at 0 no longer cuts the raw reset from the registers.
+  // The internal reset takes the bypass one flop early, so that a register, not the select, drives its
+  // many loads, and follows rst_n at the next clk edge in test mode.
   INVx1_ASAP7_75t_R u_test_mode_n (
     .Y (test_mode_n),
     .A (test_mode)
@@ -52,11 +57,11 @@ module wpk_reset_sync (
   );
 
   AO22x1_ASAP7_75t_R u_reset_bypass (
-    .Y  (reset_n),
+    .Y  (reset_next),
     .A1 (test_mode),
     .A2 (rst_n),
     .B1 (test_mode_n),
-    .B2 (reset_sync)
+    .B2 (reset_hold)
   );
 
 endmodule
