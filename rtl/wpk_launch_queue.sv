@@ -129,8 +129,16 @@ module wpk_launch_queue #(
 
   // Advance the pointers
   logic [1:0] pushes;
+  logic [4:0] waves_kept;
+  logic [4:0] waves_popped;
 
   assign pushes = {1'b0, first_valid} + {1'b0, second_valid};
+
+  // Count both outcomes ahead of the pop
+  // The pop follows wave_ready, which arrives 490 ps into the cycle at the east edge, so only the final
+  // select waits for it.
+  assign waves_kept = waves_q + {3'd0, pushes};
+  assign waves_popped = waves_kept - 5'd1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -138,7 +146,7 @@ module wpk_launch_queue #(
       waves_q <= '0;
     end else begin
       tail_q <= advance(tail_q, int'(pushes));
-      waves_q <= waves_q + {3'd0, pushes} - {4'd0, pop};
+      waves_q <= pop ? waves_popped : waves_kept;
     end
   end
 
