@@ -571,7 +571,9 @@ Resets
 
 ``rst_n`` and ``apb_rst_n`` are asserted asynchronously and released
 through a synchronizer of two ``clk`` or ``apb_clk`` cycles. Under
-``test_mode`` the synchronizers are bypassed.
+``test_mode`` the synchronizers are bypassed: the ready and valid outputs
+follow the reset pin at once, and the internal state is reset from the
+next clock edge.
 
 Every ready and valid output of a domain is forced to 0 as soon as its reset
 is asserted, without waiting for a clock edge, so no transfer completes at
@@ -625,7 +627,7 @@ After a reset ends:
 Test
 ----
 
-``test_mode`` 1 bypasses both reset synchronizers and enables the scan
-clocking of every register. ``scan_en`` 1 shifts the sixteen chains
+``test_mode`` 1 bypasses both reset synchronizers (see `Resets`_), so the
+tester controls both resets directly. ``scan_en`` 1 shifts the sixteen chains
 ``scan_in[i]`` to ``scan_out[i]``. The chain order and lengths are given in
 the plan. In functional use both are held at 0.

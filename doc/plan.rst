@@ -251,9 +251,15 @@ asserted and released on clock edges, and drives every synchronous reset
 and acceptance enable of the domain. The three stages give the gate two
 clock periods to cross the die from the west-edge reset pin to the east-edge
 outputs (less their 490 ps budget) before the logic behind them is cleared,
-where one period left only 402 ps for 530 um. A reset that arrives close to a clock edge can then never clear only
-some of a request's registers. Under ``test_mode`` both outputs follow the
-reset pin, and the synchronizers are not on scan chains.
+where one period left only 402 ps for 530 um. A reset that arrives close to
+a clock edge can then never clear only
+some of a request's registers. Under ``test_mode`` the gate follows the
+reset pin and the internal reset takes it at the next clock edge. The bypass
+selects are kit cells, since synthesis otherwise merges them into the logic
+that the resets drive, where holding ``test_mode`` at 0 no longer cuts the
+raw reset. The internal reset takes its bypass ahead of its last flop, so
+that a register drives its 30,000 loads. The synchronizers are not on scan
+chains.
 
 A core reset alone clears contexts, the launch queue, slots, wave IDs,
 write buffers, the read pipeline and the core registers. It is asserted
