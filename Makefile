@@ -4,6 +4,7 @@ BUILD ?= build
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/wpk.toml
 THREADS ?= 8
+PYTHON_EXE ?= python3
 
 .PHONY: all bench model synth eqcheck floorplan place cts route finish views signoff checks ci clean
 all: finish
@@ -24,17 +25,19 @@ signoff:
 clean:
 	rm -rf $(BUILD)/wpk $(BUILD)/tb $(BUILD)/signoff
 
-# Continuous integration: function, synthesis, layout as far as it goes, and the gates on each
+# Continuous integration: function, synthesis, the layout to GDS, and the gates on each
 CI_OUT ?= $(BUILD)/ci
-CI_STAGE ?= place
 ci:
 	rm -rf $(CI_OUT)
 	mkdir -p $(CI_OUT)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/function
 	$(MAKE) synth
-	$(MAKE) $(BUILD)/wpk/layout/3_place.odb
+	$(MAKE) finish
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/wpk/layout/3_place.def --out $(CI_OUT)/early
 	$(MAKE) check-floorplan
-	python3 scripts/flow_gate.py --stage $(CI_STAGE) --log $(BUILD)/wpk/layout/3_place.log
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(BUILD)/wpk/layout/3_place.v EQCHECK_DIR=$(BUILD)/wpk/eqcheck_place
-	@echo "ci: 8 passed, 0 failed"
+	$(MAKE) check-reserved-tracks
+	python3 scripts/flow_gate.py --stage place --log $(BUILD)/wpk/layout/3_place.log
+	python3 scripts/flow_gate.py --stage cts --log $(BUILD)/wpk/layout/4_cts.log
+	python3 scripts/flow_gate.py --stage route --log $(BUILD)/wpk/layout/5_route.log
+	$(MAKE) eqcheck EQCHECK_NETLIST=$(BUILD)/wpk/layout/6_final.v EQCHECK_DIR=$(BUILD)/wpk/eqcheck_final
+	@echo "ci: 11 passed, 0 failed"
