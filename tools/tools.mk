@@ -51,8 +51,11 @@ eqcheck: $(EQCHECK_NETLIST)
 	$(SYNTH) ref --top wpk $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/libraries.txt)) \
 	  $(addprefix -G ,$(shell cat $(SYNTH_DIR)/parameters.txt)) -I rtl --ignore-assertions --remove-port scan_out \
 	  --findings $(EQCHECK_DIR)/in/ref.v.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES)
+	# The layout adds SLVT cells to the Vt flavours that synthesis used, so the netlist reads them all
+	{ cat $(SYNTH_DIR)/libraries.txt | tr ' ' '\n'; tr ' ' '\n' < $(SYNTH_DIR)/libraries.txt | grep '_RVT_' | sed 's/_RVT_/_SLVT_/'; } \
+	  | grep . | sort -u > $(EQCHECK_DIR)/libraries.txt
 	python3 tools/eqcheck_job.py --dir $(EQCHECK_DIR) --netlist $(EQCHECK_NETLIST) --stages $(EQCHECK_STAGES) \
-	  --libraries $(SYNTH_DIR)/libraries.txt --clock clk --clock apb_clk --constant scan_en=0 --remove-port scan_out \
+	  --libraries $(EQCHECK_DIR)/libraries.txt --clock clk --clock apb_clk --constant scan_en=0 --remove-port scan_out \
 	  --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL)
 	cd $$(realpath $(EQCHECK_DIR)) && { $(EQUIV) --config job.yaml > run.log 2>&1; \
 	status=$$?; grep -h 'Verdict' run.log; exit $$status; }
