@@ -30,7 +30,7 @@ CI_OUT ?= $(BUILD)/ci
 ci:
 	rm -rf $(CI_OUT)
 	mkdir -p $(CI_OUT)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	$(MAKE) synth
 	$(MAKE) finish
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/wpk/layout/3_place.def --out $(CI_OUT)/early

@@ -401,3 +401,13 @@ against a reference model; its runs and the findings that each covers are
 listed in the testbench guide and in the design review table. Two Murphi
 models check the slot and wave protocol before and alongside the RTL; the
 model guide says what they cover and leave out.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2340a2f. The last changes before the freeze came
+from the first whole sign-off run and the routes that followed it (the
+reset bypass, the launch data clock gate and the launch queue's count; see
+the runs records signoff-01 and synth-02). A later change to the RTL needs
+a reason from a report, a review or a failing test, and goes through the
+same review as the plan.
