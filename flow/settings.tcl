@@ -49,7 +49,8 @@ set tie_high TIEHIx1_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 
 # Routing layers
-set signal_layers {M1 M7}
+# Signals start on M2, as in the kit's own flow: vias from M1 wires onto cell pins break V0.M1.AUX.3.
+set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set supply_layers {M8 M9}
 set pin_layers {M4 M6}
