@@ -20,3 +20,10 @@ clock_reports $reports/final_clock.rpt
 report_design_area
 report_cell_usage -verbose > $reports/final_cells.rpt
 corner_slacks final $reports
+
+# Fail on a port that no buffer stands at
+set unbuffered [unbuffered_ports]
+puts "final: ports without a buffer [llength $unbuffered]"
+if {[llength $unbuffered]} {
+  error "final: ports without a buffer: [lrange $unbuffered 0 9]"
+}

@@ -3,6 +3,7 @@
 set previous_stage 2_pdn
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] report.tcl]
 set reports $layout_dir/reports
 file mkdir $reports
 
@@ -13,18 +14,22 @@ scan_stitch $layout_dir/scan_chains.txt
 # Place again for timing, with the chains in
 global_placement -timing_driven -incremental -density $place_density
 
-# Repair slew, load and fanout.
-# Free scan_en from its case analysis meanwhile, since the repair leaves held nets unbuffered.
+# Buffer every port, and repair slew, load and fanout.
+# Free the test controls from their case analysis meanwhile, since both steps leave held nets as they are.
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
+buffer_ports -buffer_cell $port_buffer_cell
+buffer_bare_ports
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $test_controls
 repair_tie_fanout -separation 1 $tie_low/L
 repair_tie_fanout -separation 1 $tie_high/H
 detailed_placement
 
 set scan_enable [get_nets -of_objects [get_ports scan_en]]
 puts "place: scan_en drives [llength [get_pins -of_objects $scan_enable -filter direction==input]] pins"
+puts "place: ports without a buffer: [unbuffered_ports]"
 
 # Repair setup at the slow corner
 estimate_parasitics -placement

@@ -119,3 +119,41 @@ proc global_route_overflow {stage args} {
   }
   return $overflow
 }
+
+# List the ports whose net reaches anything but a single buffer; unread inputs reach nothing and pass
+proc unbuffered_ports {} {
+  set faults {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [$net getITerms]
+    if {[llength $pins] == 0 && [$port getIoType] eq "INPUT"} {
+      continue
+    }
+    set buffered 0
+    if {[llength $pins] == 1 && [llength [$net getBTerms]] == 1} {
+      set master [[[[lindex $pins 0] getInst] getMaster] getName]
+      set buffered [get_property [lindex [get_lib_cells */$master] 0] is_buffer]
+    }
+    if {!$buffered} {
+      lappend faults [$port getName]
+    }
+  }
+  return $faults
+}
+
+# Buffer each port that the repairs left bare, clocks aside
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name [unbuffered_ports] {
+    if {$name ni $::clock_ports} {
+      set net [[$block findBTerm $name] getNet]
+      insert_buffer -buffer_cell $::port_buffer_cell -net [$net getName] -buffer_name port_buffer -net_name port_net
+      incr count
+    }
+  }
+  puts "ports: $count bare ports buffered"
+}

@@ -108,6 +108,8 @@ set m9_resistance 8.9e-3
 
 # Placement
 set place_density 0.62
+set port_buffer_cell BUFx3_ASAP7_75t_SL
+set clock_ports {clk apb_clk}
 set setup_margin 10
 set slow_corner slow
 
