@@ -16,20 +16,22 @@ if {[info exists ::env(WPK_CTS_HOOK)] && $::env(WPK_CTS_HOOK) ne ""} {
 # Estimate clock wires on M5, whose resistance is a third of the platform's default
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Take the SRAM clock pins off the clock net, to hang them on the register tree later.
-# The tree builder would otherwise give the macros a tree of their own, far ahead of their registers.
-set macro_clocks {}
+# Give each SRAM clock pin a buffer of its own at the pin, wired before the tree is built.
+# The builder then balances these buffers against the registers as sinks; with the macros on the
+# clock net it would give them a tree of their own, far ahead of their registers.
+set macro_buffers {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pin [$inst findITerm clk]
-  if {[$pin getNet] ne "NULL"} {
-    lappend macro_clocks $pin
-    $pin disconnect
-  }
+  set box [[$inst findITerm clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set buffer [insert_buffer -buffer_cell $macro_clock_cell -load_pins [get_pins [$inst getName]/clk] \
+    -location [list $x $y] -buffer_name clk_macro -net_name clk_macro]
+  lappend macro_buffers [$block findInst [get_full_name $buffer]]
 }
-puts "cts: [llength $macro_clocks] SRAM clock pins taken off the clock net"
+puts "cts: [llength $macro_buffers] SRAM clock buffers at their pins"
 
 # Run a trunk of buffers from the west clock pin to the centre of the block
 set clock_port [$block findBTerm clk]
@@ -59,6 +61,10 @@ foreach inst $trunk_cells {
     set_dont_touch [get_nets [$net getName]]
   }
 }
+foreach inst $macro_buffers {
+  set_dont_touch [get_cells [$inst getName]]
+  set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+}
 puts "cts: trunk of [llength $trunk_cells] buffers to [format %.1f $centre_x] um, tree from net [$trunk_net getName]"
 
 # Build the tree below the trunk and behind the clock gates, balanced as one
@@ -77,98 +83,19 @@ if {$apb_direct} {
   puts "cts: apb_clk had no tree, $apb_direct registers now behind one buffer"
 }
 
-# Follow a clock net up to the trunk: 1 when no clock gate and an even number of inverters lie between
-proc ungated_clock {net trunk_cells} {
-  set inverters 0
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set inst [$driver getInst]
-    if {$inst in $trunk_cells} {
-      return [expr {$inverters % 2 == 0}]
-    }
-    set master [[$inst getMaster] getName]
-    if {[string match INV* $master] || [string match CKINV* $master]} {
-      incr inverters
-    } elseif {![string match BUF* $master]} {
-      return 0
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return 0
-}
-
-# Collect the tree's ungated leaves, each a buffer that drives register clock pins
-set leaves {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {!([string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master])} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set registers 0
-  foreach pin [$net getITerms] {
-    set load [[[$pin getInst] getMaster] getName]
-    if {[[$pin getMTerm] getName] eq "CLK" && ([string match *DFF* $load] || [string match SDF* $load])} {
-      incr registers
-    }
-  }
-  if {$registers && [ungated_clock $net $trunk_cells]} {
-    lappend leaves [list $inst $net]
-  }
-}
-puts "cts: [llength $leaves] ungated leaves of the register tree"
-
-# Hang each SRAM clock pin on the register tree: a buffer of its own at the pin,
-# fed from the nearest net that feeds ungated leaves, so that it sits at the leaves' depth
-set parents {}
-foreach leaf $leaves {
-  set parent [[[lindex $leaf 0] findITerm A] getNet]
-  if {[$parent getFirstOutput] ne "NULL" && [lsearch -exact $parents $parent] < 0} {
-    lappend parents $parent
-  }
-}
-foreach pin $macro_clocks {
-  set box [$pin getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  foreach parent $parents {
-    lassign [[[$parent getFirstOutput] getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set chosen $parent
-    }
-  }
-  $pin connect $chosen
-  set macro [[$pin getInst] getName]
-  insert_buffer -buffer_cell $macro_clock_cell -load_pins [get_pins $macro/clk] \
-    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-    -buffer_name clk_macro -net_name clk_macro
-  puts [format "cts: %s clocked from %s, %.1f um away" $macro [$chosen getName] [expr {$best / double($dbu)}]]
-}
-detailed_placement
-
 # Time against the built tree: port budgets now refer to a register's clock pin
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc -mode func $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_reports $reports/cts_clock_before_repair.rpt
 puts "cts: before repair"
 corner_slacks cts_tree $reports
 
-# Repair setup, then hold with a margin at both corners.
+# Repair setup, then hold with a margin at both corners and in both modes.
 # Free the delay cells for hold, since scan paths and SRAM inputs need several buffers' delay each.
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold cts -placement
 detailed_placement
 set violations [placement_violations $reports/cts_violations.rpt]
 puts "cts: placement violations $violations"

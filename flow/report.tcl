@@ -101,6 +101,9 @@ proc read_extracted {spef} {
   write_spef $spef
   foreach {corner code} $::corners {
     read_spef -corner $corner $spef
+    if {[info exists ::shift_mode_read]} {
+      read_spef -corner shift_$corner $spef
+    }
   }
 }
 

@@ -6,6 +6,7 @@ set threads 8
 set layout_dir build/wpk/layout
 set netlist build/wpk/synth/wpk.v
 set sdc_file constraints/wpk_func.sdc
+set shift_sdc_file constraints/wpk_shift.sdc
 if {[info exists ::env(WPK_NETLIST)]} {
   set netlist $::env(WPK_NETLIST)
 }
@@ -123,10 +124,14 @@ set tree_max_slew 60
 set apb_clock_cell BUFx4_ASAP7_75t_L
 set macro_clock_cell BUFx8_ASAP7_75t_L
 set hold_margin 5
+# The pin value replaces the constraints' 8 ps, so this is 8 ps more at the SRAM inputs
+set macro_hold_uncertainty 16
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_buffer_percent 30
 
 # Routing
+set slew_margin 15
+set cap_margin 10
 set route_adjustment {M2-M7 0.1}
 set route_iterations 100
 set filler_cells {}
@@ -138,3 +143,6 @@ foreach vt $vt_tags {
 
 # Picture
 set image_pixels 3000
+
+# Views
+set views_dir build/wpk/views

@@ -24,7 +24,7 @@ if {[info exists previous_stage]} {
   link_design $design
 }
 
-read_sdc $sdc_file
+read_sdc -mode func $sdc_file
 set_dont_use $dont_use
 
 # Set wire parasitics
@@ -33,4 +33,38 @@ set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 if {[info exists previous_stage]} {
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+# Repair hold in the functional and shift modes at both corners.
+# The shift constraints time the scan ports, which the functional ones cut. The SRAM clock pins take
+# more hold uncertainty meanwhile, since their inputs read a few ps shorter once the routes are extracted.
+proc repair_hold {stage args} {
+  if {![info exists ::shift_mode_read]} {
+    read_sdc -mode shift $::shift_sdc_file
+    foreach {corner code} $::corners {
+      define_scene shift_$corner -mode shift -liberty [dict get $::corner_libs $corner]
+    }
+    set_mode shift
+    set_propagated_clock [all_clocks]
+    set_mode func
+    set ::shift_mode_read 1
+  }
+  if {[llength $args]} {
+    estimate_parasitics {*}$args
+  }
+
+  set macro_clocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_clocks [get_pins [$inst getName]/clk]
+    }
+  }
+  set_clock_uncertainty -hold $::macro_hold_uncertainty $macro_clocks
+  unset_dont_use [get_lib_cells $::hold_cells]
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+  unset_clock_uncertainty -hold $macro_clocks
+
+  foreach scene {shift_slow shift_fast} {
+    puts [format "%s: %s corner hold worst %.1f ps" $stage $scene [sta::worst_slack -min -scene $scene]]
+  }
 }
