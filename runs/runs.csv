@@ -7,4 +7,4 @@ cts-01,2026-12-21,2d78647,cts,-35.6,-376.8,6.4,,,56233
 route-01,2026-12-21,2d78647,route,-6.0,-6.0,-9.0,1796,22,56233
 route-02,2026-12-21,b07729d,route,-9.6,-9.6,2.4,2,0,56969
 signoff-01,2026-12-21,b9f5388,signoff,-17.1,-17.1,-40.2,2,3,56969
-route-03,2026-12-21,7a4194a,route,-1.7,-1.7,-4.1,0,0,57193
+route-03,2026-12-21,7a4194a,route,-1.7,-1.7,-4.1,1,0,57193
