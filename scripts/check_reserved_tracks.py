@@ -16,7 +16,34 @@ RESERVED_EVERY = 3
 M7_LAYERS = ((70, 0), (70, 251))
 
 
+def load_abstract(path):
+    """Read an abstract's size and its M7 rectangles, pins and obstructions alike"""
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell(path.stem)
+    index = layout.layer(*M7_LAYERS[0])
+    layer = None
+    for line in path.read_text().splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "SIZE":
+            top.shapes(layout.layer(0, 0)).insert(db.DBox(0, 0, float(words[1]), float(words[3])))
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] in ("END", "PIN", "OBS", "PORT"):
+            layer = None
+        elif words[0] == "RECT" and layer == "M7":
+            values = [float(word) for word in words[1:] if word != "MASK"][-4:]
+            top.shapes(index).insert(db.DBox(*values))
+        elif words[0] == "POLYGON" and layer == "M7":
+            raise ValueError(f"{path}: M7 polygons are not read")
+    return layout
+
+
 def load(path, platform):
+    if path.suffix == ".lef":
+        return load_abstract(path)
     layout = db.Layout()
     if path.suffix == ".def":
         technology = db.Technology()
@@ -35,7 +62,7 @@ def load(path, platform):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("layouts", nargs="+", help="final DEF or GDS files")
+    parser.add_argument("layouts", nargs="+", help="final DEF, GDS or LEF abstract files")
     arguments = parser.parse_args()
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 
