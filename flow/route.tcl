@@ -94,6 +94,10 @@ foreach name $candidates {
   incr unpadded
 }
 puts "route: $unpadded hold cells taken off paths that miss setup"
+
+# Repair setup on the extracted wires, then hold once more, since resized cells can break it
+repair_timing -setup -setup_margin $setup_margin
+repair_hold route_eco
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
