@@ -274,6 +274,26 @@ after the first placement into sixteen chains: fifteen in ``clk`` and one in
 ``apb_clk``. No chain ends on a synchronizer's first stage. Clock gates are
 ``ICGx*`` cells with their test enable on ``scan_en``.
 
+.. list-table:: Scan chains of route-05
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 13
+     - ``clk``
+     - 2,043
+   * - 14
+     - ``clk``
+     - 2,031
+   * - 15
+     - ``apb_clk``
+     - 86
+
+Each ``SDFHx*`` stage drives its successor from ``QN``, so a chain inverts
+once for each flop, less the inverters that the layout puts on its links.
+The scan shift check flushes every chain of the final netlist.
+
 Sizes
 -----
 
