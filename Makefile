@@ -10,9 +10,9 @@ PYTHON_EXE ?= python3
 all: finish
 
 include tools/tools.mk
+-include tb/bench.mk
 include scripts/checks.mk
 include scripts/bus_plan.mk
--include tb/bench.mk
 include flow/flow.mk
 -include model/model.mk
 
@@ -20,6 +20,9 @@ include flow/flow.mk
 signoff:
 	$(MAKE) finish
 	$(MAKE) checks
+	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(BUILD)/wpk/layout/6_final.v
+	$(MAKE) xreset XRESET_NETLIST=$(BUILD)/wpk/layout/6_final.v
+	$(MAKE) read-latency
 	signoff run $(SIGNOFF_CONFIG)
 
 clean:

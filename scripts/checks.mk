@@ -34,3 +34,11 @@ xreset:
 	python3 scripts/xreset.py judge --out $(XRESET_DIR) --log $(XRESET_DIR)/sim.log --status $$status
 
 .PHONY: scan-shift xreset
+
+# Read latency at the pins, from the bench's workload run
+read-latency: $(TB_BINARY)
+	mkdir -p $(TB_DIR)
+	$(TB_BINARY) +test=workload +seed=1 +period_ns=$(TB_PERIOD_NS) > $(TB_DIR)/read_latency.log 2>&1; \
+	python3 scripts/read_latency.py --log $(TB_DIR)/read_latency.log
+
+.PHONY: read-latency
