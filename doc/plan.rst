@@ -366,6 +366,40 @@ and M9 mesh. Via stacks through M7 stand only between reserved tracks, on
 minimum-width M7 landings. The supply pins are on M9. The SRAMs get macro
 grids on their VDD and VSS pins.
 
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - one pair of VDD and VSS every (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54 (a rail at every row edge)
+   * - M5
+     - vertical
+     - 0.12
+     - 1.8
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - M8
+     - horizontal, over M6 straps of the same net
+     - 1.6
+     - 10.8
+   * - M9 (the supply pins)
+     - vertical
+     - 1.6
+     - 10.8
+
+A stack from M6 to M8 stands every 0.96 um along each M8 strap, on the
+first free track of every fifth group of three M7 tracks. Most of the block's
+drop arises along the rails between two M5 straps of one net, so the M5
+pitch sets it: the estimates of runs record grid-01 gave 2.6% with M5 every
+5.4 um and 1.0% with the grid above.
+
 Of the 3% static drop allowed per rail, the block takes at most half at its
 M9 pins, and leaves the rest to the top level's grid, since the drops of the
 two levels add. The SRAM powers used are 1.5 mW per ``fakeram_256x128``,

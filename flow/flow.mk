@@ -14,7 +14,7 @@ $(LAYOUT)/1_floorplan.odb: flow/floorplan.tcl flow/scan.tcl $(LAYOUT_SETUP) $(NE
 	@mkdir -p $(LAYOUT)
 	$(PNR) -exit flow/floorplan.tcl > $(LAYOUT)/1_floorplan.log 2>&1 || (tail -20 $(LAYOUT)/1_floorplan.log; exit 1)
 
-$(LAYOUT)/2_pdn.odb: flow/pdn.tcl $(LAYOUT)/1_floorplan.odb
+$(LAYOUT)/2_pdn.odb: flow/pdn.tcl flow/grid.tcl $(LAYOUT)/1_floorplan.odb
 	$(PNR) -exit flow/pdn.tcl > $(LAYOUT)/2_pdn.log 2>&1 || (tail -20 $(LAYOUT)/2_pdn.log; exit 1)
 
 $(LAYOUT)/3_place.odb: flow/place.tcl flow/scan.tcl $(LAYOUT)/2_pdn.odb

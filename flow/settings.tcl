@@ -90,7 +90,7 @@ set tap_distance 25
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 5.4
+set m5_pitch 1.8
 set m5_offset 0.3
 set m6_width 0.288
 set m6_spacing 0.096
@@ -99,9 +99,9 @@ set m6_offset 0.513
 set m8_width 1.6
 set m8_pitch 10.8
 set m9_width 1.6
-set m9_pitch 21.6
+set m9_pitch 10.8
 set m9_offset 5.4
-set stack_every 10
+set stack_every 5
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set m8_resistance 8.4e-3

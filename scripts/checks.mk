@@ -42,3 +42,15 @@ read-latency: $(TB_BINARY)
 	python3 scripts/read_latency.py --log $(TB_DIR)/read_latency.log
 
 .PHONY: read-latency
+
+# Estimate of the static drop for a variant of the power grid on a placed database
+GRID_DB ?= $(BUILD)/wpk/layout/3_place.odb
+GRID_OUT ?= $(BUILD)/grid_drop
+GRID_OVERRIDES ?=
+GRID_ROUTE ?= 0
+grid-drop:
+	GRID_DB=$(GRID_DB) GRID_OUT=$(GRID_OUT) GRID_OVERRIDES="$(GRID_OVERRIDES)" GRID_ROUTE=$(GRID_ROUTE) \
+	  $(PNR) -exit scripts/grid_drop.tcl > $(GRID_OUT).log 2>&1; status=$$?; \
+	grep '^grid_drop' $(GRID_OUT).log; exit $$status
+
+.PHONY: grid-drop
