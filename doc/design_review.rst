@@ -1,8 +1,8 @@
 Laon-WPK design review
 ======================
 
-The plan was reviewed before design work by reviewers who had only the
-statement of work and the plan, and who worked concrete cases through it.
+The plan's design review, made before design work from the statement of
+work and the plan alone, worked concrete cases through it (R1 to R8).
 A second reading of the plan and the requirements brought four more cases,
 and the two protocol models brought four findings of their own. The table
 gives each failing case, its severity, the fix and the bench run or model

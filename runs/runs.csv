@@ -10,3 +10,5 @@ signoff-01,2026-12-21,b9f5388,signoff,-17.1,-17.1,-40.2,2,3,56969
 route-03,2026-12-21,7a4194a,route,-1.7,-1.7,-4.1,1,0,57193
 route-04,2026-12-21,6cd0345,route,-13.1,-50.5,7.2,2,,
 route-05,2026-12-21,55fa424,route,11.4,0.0,7.6,2,0,57392
+route-06,2026-12-21,64e986e,route,24.8,0.0,7.6,7,0,57098
+signoff-02,2026-12-21,64e986e,signoff,26.3,0.0,7.5,7,0,57098
