@@ -24,6 +24,18 @@ RTL match, structure, crossings, placement, the power grid, routing, LVS,
 DRC, parasitics, slack, electrical, clocks, the constraints, power and the
 drop.
 
+After the rows were taken out, a partial run on the same copies checked
+the goals and the record again (``--only bench,power,ir,goals,record``,
+``--out build/lead/signoff2b``, 34 minutes). A partial run signs nothing
+off::
+
+    PASS  bench        16 of 16 items passed, 132 s
+    PASS  power        4 of 4 items passed, 1338 s
+    PASS  ir           2 of 2 items passed, 2005 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       4 of 4 items passed, 0 s
+    figures: bench_quads_per_kcycle=2000 bench_read_latency_max_cycles=7 power_mw=174.99
+
 Figures
 -------
 
