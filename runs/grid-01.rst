@@ -1,5 +1,5 @@
 grid-01: the power grid's pitches, ranked by an estimate of the static drop
-==========================================================================
+===========================================================================
 
 signoff-01 measured a static drop of 2.62% on the routed layout, against
 the block's own share of 1.5% (the plan, power grid). grid-01 finds where
