@@ -52,10 +52,15 @@ def main():
     shutil.rmtree(inputs / "stages", ignore_errors=True)
     shutil.copytree(args.stages, inputs / "stages")
 
-    # Let an x of the reference take any value where the findings show one
+    # Give an x of the reference no allowance: the netlist must agree whatever value it holds
     findings = Path(str(reference) + ".findings")
-    kinds = {line.split()[0] for line in findings.read_text().splitlines() if line.strip()} if findings.exists() else set()
-    golden_x = "dont_care" if kinds & {"x", "undriven", "full_case", "parallel_case"} else "free"
+    if not findings.exists():
+        sys.exit(f"eqcheck_job: {findings} is missing")
+    unknowns = [line for line in findings.read_text().splitlines()
+                if line.strip() and line.split()[0] in {"x", "undriven", "full_case", "parallel_case"}]
+    for line in unknowns:
+        print(f"eqcheck_job: reference finding '{line}', held to any value")
+    golden_x = "free"
 
     libraries = [line.strip() for line in Path(args.libraries).read_text().splitlines() if line.strip()]
     constants = ", ".join(item.replace("=", ": ") for item in args.constant)

@@ -39,28 +39,28 @@ $(SYNTH_DIR)/wpk.v: tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) $(wildcard $(DESIG
 # Equivalence of a netlist with the RTL
 # The reference leaves out the scan outputs and scan_en is held at 0, so that a scan-inserted netlist
 # compares too. eqcheck refuses paths through links and inputs in its own folder, hence the real path and in/.
-EQCHECK_DIR ?= $(BUILD)/wpk/eqcheck
-EQCHECK_NETLIST ?= $(SYNTH_DIR)/wpk.v
-EQCHECK_STAGES ?= $(SYNTH_DIR)/stages
-EQCHECK_THREADS ?= $(THREADS)
-EQCHECK_WALL ?= 3600
+EQUIVALENCE_DIR ?= $(BUILD)/wpk/equivalence
+EQUIVALENCE_NETLIST ?= $(SYNTH_DIR)/wpk.v
+EQUIVALENCE_STAGES ?= $(SYNTH_DIR)/stages
+EQUIVALENCE_THREADS ?= $(THREADS)
+EQUIVALENCE_WALL ?= 3600
 
-eqcheck: $(EQCHECK_NETLIST)
-	rm -rf $(EQCHECK_DIR)
-	mkdir -p $(EQCHECK_DIR)/in
+equivalence: $(EQUIVALENCE_NETLIST)
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
 	$(SYNTH) ref --top wpk $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/libraries.txt)) \
 	  $(addprefix -G ,$(shell cat $(SYNTH_DIR)/parameters.txt)) -I rtl --ignore-assertions --remove-port scan_out \
-	  --findings $(EQCHECK_DIR)/in/ref.v.findings -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES)
+	  --findings $(EQUIVALENCE_DIR)/in/ref.v.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES)
 	# The layout adds SLVT cells to the Vt flavours that synthesis used, so the netlist reads them all
 	{ cat $(SYNTH_DIR)/libraries.txt | tr ' ' '\n'; tr ' ' '\n' < $(SYNTH_DIR)/libraries.txt | grep '_RVT_' | sed 's/_RVT_/_SLVT_/'; } \
-	  | grep . | sort -u > $(EQCHECK_DIR)/libraries.txt
-	python3 tools/eqcheck_job.py --dir $(EQCHECK_DIR) --netlist $(EQCHECK_NETLIST) --stages $(EQCHECK_STAGES) \
-	  --libraries $(EQCHECK_DIR)/libraries.txt --clock clk --clock apb_clk --constant scan_en=0 --remove-port scan_out \
-	  --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL)
-	cd $$(realpath $(EQCHECK_DIR)) && { $(EQUIV) --config job.yaml > run.log 2>&1; \
+	  | grep . | sort -u > $(EQUIVALENCE_DIR)/libraries.txt
+	python3 tools/eqcheck_job.py --dir $(EQUIVALENCE_DIR) --netlist $(EQUIVALENCE_NETLIST) --stages $(EQUIVALENCE_STAGES) \
+	  --libraries $(EQUIVALENCE_DIR)/libraries.txt --clock clk --clock apb_clk --constant scan_en=0 --remove-port scan_out \
+	  --threads $(EQUIVALENCE_THREADS) --wall $(EQUIVALENCE_WALL)
+	cd $$(realpath $(EQUIVALENCE_DIR)) && { $(EQUIV) --config job.yaml > run.log 2>&1; \
 	status=$$?; grep -h 'Verdict' run.log; exit $$status; }
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 # Four-state bench runs: list file, top, seed
 SIM_FOUR_STATE_RUN ?= $(SIM_FOUR_STATE) -f $(1) --top $(2) --seed $(3)
