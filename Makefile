@@ -6,7 +6,7 @@ SIGNOFF_CONFIG ?= signoff/wpk.toml
 THREADS ?= 8
 PYTHON_EXE ?= python3
 
-.PHONY: all bench model synth eqcheck floorplan place cts route finish views signoff checks ci clean
+.PHONY: all bench model synth equivalence floorplan place cts route finish views signoff checks ci clean
 all: finish
 
 include tools/tools.mk
@@ -16,31 +16,47 @@ include scripts/bus_plan.mk
 include flow/flow.mk
 -include model/model.mk
 
-# Whole sign-off from a clean checkout: every stage to GDS, the project's own checks, then the command
+# Whole sign-off from a clean checkout: every stage to GDS, the project's own checks, then the command.
+# SIGNOFF_FLAGS passes options such as --record to the command.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) finish
 	$(MAKE) checks
+	$(MAKE) check-floorplan
 	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(BUILD)/wpk/layout/6_final.v
 	$(MAKE) xreset XRESET_NETLIST=$(BUILD)/wpk/layout/6_final.v
 	$(MAKE) read-latency
-	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/wpk/layout/6_final.v EQUIVALENCE_DIR=$(BUILD)/wpk/equivalence_final
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)/wpk $(BUILD)/tb $(BUILD)/signoff
 
-# Continuous integration: function, synthesis, the layout to GDS, and the gates on each
+# Continuous integration: function, synthesis, the layout to GDS, and the gates on each.
+# Each step that passes is appended to a list, and the last line prints that list.
 CI_OUT ?= $(BUILD)/ci
+CI_DONE = echo $(1) >> $(CI_OUT)/passed.txt
 ci:
 	rm -rf $(CI_OUT)
 	mkdir -p $(CI_OUT)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	@$(call CI_DONE,signoff-function)
 	$(MAKE) synth
+	@$(call CI_DONE,synthesis)
 	$(MAKE) finish
+	@$(call CI_DONE,layout)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/wpk/layout/3_place.def --out $(CI_OUT)/early
+	@$(call CI_DONE,signoff-early)
 	$(MAKE) check-floorplan
+	@$(call CI_DONE,floorplan)
 	$(MAKE) check-reserved-tracks
+	@$(call CI_DONE,reserved-tracks)
 	python3 scripts/flow_gate.py --stage place --log $(BUILD)/wpk/layout/3_place.log
+	@$(call CI_DONE,gate-place)
 	python3 scripts/flow_gate.py --stage cts --log $(BUILD)/wpk/layout/4_cts.log
+	@$(call CI_DONE,gate-cts)
 	python3 scripts/flow_gate.py --stage route --log $(BUILD)/wpk/layout/5_route.log
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(BUILD)/wpk/layout/6_final.v EQCHECK_DIR=$(BUILD)/wpk/eqcheck_final
-	@echo "ci: 11 passed, 0 failed"
+	@$(call CI_DONE,gate-route)
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/wpk/layout/6_final.v EQUIVALENCE_DIR=$(BUILD)/wpk/equivalence_final
+	@$(call CI_DONE,equivalence)
+	@echo "ci: $$(wc -l < $(CI_OUT)/passed.txt) steps passed: $$(tr '\n' ' ' < $(CI_OUT)/passed.txt)"

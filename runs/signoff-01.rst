@@ -7,8 +7,8 @@ and fast corners. It took 69 minutes with ``patience = 3`` and up to 34 GB.
 It was run on a saved copy of the synthesized netlist and of the final
 database, so that the layout flow could go on beside it::
 
-    signoff run signoff/wpk.toml -D synth_dir=build/lead/synth \
-      -D layout_dir=build/lead/final --out build/lead/signoff1
+    signoff run signoff/wpk.toml -D synth_dir=build/runs/route-02/synth \
+      -D layout_dir=build/runs/route-02/layout --out build/runs/signoff-01
 
 Verdict: SIGNOFF FAIL, 22 checks passed. The bench, coverage (99.8% of
 lines, 98.9% of branches), mutants, gate-level simulation, equivalence, the

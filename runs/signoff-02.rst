@@ -7,8 +7,8 @@ slow, typical and fast corners, and wrote the figures to
 ``runs/signoff.csv`` (``--record``). It ran on saved copies of the
 synthesized netlist and the final layout, beside other work::
 
-    signoff run signoff/wpk.toml -D synth_dir=build/lead/route06/synth \
-      -D layout_dir=build/lead/route06/layout --record --out build/lead/signoff2
+    signoff run signoff/wpk.toml -D synth_dir=build/runs/route-06/synth \
+      -D layout_dir=build/runs/route-06/layout --record --out build/runs/signoff-02
 
 It took 3 hours (10,777 s to its last check, ``patience = 3``); the two
 single-threaded constraint audits of the slow corner took most of that,
@@ -26,7 +26,7 @@ drop.
 
 After the rows were taken out, a partial run on the same copies checked
 the goals and the record again (``--only bench,power,ir,goals,record``,
-``--out build/lead/signoff2b``, 34 minutes). A partial run signs nothing
+``--out build/runs/signoff-02b``, 34 minutes). A partial run signs nothing
 off::
 
     PASS  bench        16 of 16 items passed, 132 s

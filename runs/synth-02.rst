@@ -13,14 +13,11 @@ Cause
 
 With the select in a kit cell on the internal reset itself, one gate drove
 the synchronous reset of 30,729 registers. Synthesis judged that net by its
-estimate of the layout and found the clock out of reach::
+estimate of the layout: 87,891 cells, and the clock of 892 ps missed by
+502 ps. It then found the clock out of reach and aimed at what was in reach.
+The log lines are kept with the tools (``tools/logs/synth-02.txt``).
 
-    Note: [FLOW-040] 87891 cells, 30729 of them registers, area 50679.9;
-    the clock of 892 ps is missed by 502 ps, by an estimate of the layout
-    Note: [FLOW-042] the clock is out of reach, so gatesyn aims at what is
-    in reach
-
-Under that note it relaxed the whole clock, and paths far from the reset,
+It relaxed the whole clock, and paths far from the reset,
 such as the 32-bit event counters, came out as ripple chains 449 ps short.
 
 Fix

@@ -195,10 +195,12 @@ of the repository:
    make -f tools/tools.mk synth CONTEXTS=N SYNTH_DIR=BUILD/wpk/synth/head_bd337a8_contexts_N
    make -f tools/tools.mk synth CONTEXTS=N SYNTH_DIR=BUILD/wpk/synth/contexts_N_RVT_LVT
    make -f tools/tools.mk synth CONTEXTS=12 SYNTH_VT="RVT LVT SLVT" SYNTH_DIR=BUILD/wpk/synth/contexts_12_RVT_LVT_SLVT
-   make -f tools/tools.mk eqcheck SYNTH_DIR=BUILD/wpk/synth/head_bd337a8_contexts_10 \
-     EQCHECK_DIR=BUILD/wpk/eqcheck/head_bd337a8_contexts_10
+   make -f tools/tools.mk equivalence SYNTH_DIR=BUILD/wpk/synth/head_bd337a8_contexts_10 \
+     EQUIVALENCE_DIR=BUILD/wpk/equivalence/head_bd337a8_contexts_10
 
-The first synth line is for bd337a8, the next two for 80b2068. The top
+The first synth line is for bd337a8, the next two for 80b2068. At those
+commits the equivalence target and its variables had the equivalence tool's
+name in place of ``equivalence``. The top
 Makefile could not yet be used, since two of the fragments it includes were
 not written. Cell counts and areas are summed from the synthesis cell report.
 

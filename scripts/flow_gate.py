@@ -10,7 +10,7 @@ from pathlib import Path
 FIGURES = {
     "setup": (r"^\w+: setup worst slack (-?[\d.]+) ps", "flow_setup_slack", lambda value: value >= 0.0),
     "hold": (r"^\w+: hold worst slack (-?[\d.]+) ps", "flow_hold_slack", lambda value: value >= 0.0),
-    "overflow": (r"^\w+: global route overflow (\d+)", "flow_overflow", lambda value: value == 0),
+    "overflow": (r"^\w+: (?:first )?global route overflow (\d+)", "flow_overflow", lambda value: value == 0),
     "router_drc": (r"^\w+: router violations (\d+)", "flow_router_drc", lambda value: value == 0),
     "unrouted": (r"^\w+: unrouted nets (\d+)", "flow_unrouted", lambda value: value == 0),
     "placement": (r"^\w+: placement violations (\d+)", "flow_placement", lambda value: value == 0),
@@ -19,7 +19,7 @@ FIGURES = {
 STAGE_FIGURES = {
     "place": ["setup", "hold", "overflow", "placement"],
     "cts": ["setup", "hold", "placement"],
-    "route": ["setup", "hold", "router_drc", "unrouted"],
+    "route": ["setup", "hold", "overflow", "router_drc", "unrouted"],
 }
 
 
@@ -56,7 +56,8 @@ def main():
             print(f"flow gate: {name} FAILED (no figure in {log})")
             failed += 1
             continue
-        value = float(found[-1])
+        # Every global route of the stage counts for overflow, the last report for the rest
+        value = max(float(item) for item in found) if name == "overflow" else float(found[-1])
         if good(value):
             print(f"flow gate: {name} ok ({value:g})")
             passed += 1

@@ -130,3 +130,8 @@ min = 1980
 [[goal]]
 figure = "bench_read_latency_max_cycles"
 max = 7
+
+# outline fixed at RTL freeze: 529.952 x 183.600 um, from 56% starting utilization at about 3:1
+[[goal]]
+figure = "die_area_um2"
+max = 97300
