@@ -4,7 +4,7 @@ BUILD ?= build
 DESIGN_JSON ?= design.json
 TB_DIR ?= $(BUILD)/tb
 TB_TOP ?= wpk_tb
-TB_FILES ?= tb/wpk_ref.sv tb/wpk_port_check.sv tb/wpk_tb.sv
+TB_FILES ?= tb/wpk_ref.sv tb/wpk_port_check.sv tb/wpk_index_check.sv tb/wpk_tb.sv
 # A run is a test name, with :N for a seed other than TB_SEED
 TB_RUNS ?= workload ends count planes readpath evict core_reset apb_reset registers errors mixed mixed:2
 TB_PERIOD_NS ?= 0.892
@@ -32,11 +32,13 @@ $(TB_BINARY): $(TB_FILES) $(TB_RTL_FILES) $(TB_MODELS)
 	  $(TB_MODELS) $(TB_RTL_FILES) $(TB_FILES) > $(TB_DIR)/verilator.log 2>&1 \
 	  || { tail -40 $(TB_DIR)/verilator.log; exit 1; }
 
-# Judge a run log: the last line that the simulator did not add must be BENCH PASS
+# Judge a run log: the last line that the simulator did not add must be BENCH PASS.
+# The index checker must also have announced itself, because a bind that finds no module is silent.
 TB_JUDGE = python3 -c 'import sys; lines = [l.rstrip() for l in open(sys.argv[1], errors="replace")]; \
 	own = [l for l in lines if l and not l.startswith("- ")]; \
 	bad = [l for l in lines if "BENCH FAIL" in l or l.startswith("%Error") or "Assertion failed" in l]; \
-	sys.exit(0 if own and own[-1] == "BENCH PASS" and not bad else 1)'
+	bound = any(l.startswith("index check in ") for l in lines); \
+	sys.exit(0 if own and own[-1] == "BENCH PASS" and not bad and bound else 1)'
 
 bench: $(TB_BINARY)
 	@start=$$(date +%s.%N); passed=0; failed=0; \
@@ -59,7 +61,8 @@ bench-four-state:
 	  test=$${run%%:*}; seed=$(TB_SEED); case $$run in *:*) seed=$${run#*:};; esac; run=$$test.$$seed; \
 	  timeout 900 $(call SIM_FOUR_STATE_RUN,$(TB_DIR)/four_state/files.f,$(TB_TOP),$$seed) \
 	    +test=$$test +seed=$$seed +period_ns=$(TB_PERIOD_NS) > $(TB_DIR)/four_state/$$run.log 2>&1; \
-	  if $(TB_JUDGE) $(TB_DIR)/four_state/$$run.log; then passed=$$((passed + 1)); echo "run $$run: pass"; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && $(TB_JUDGE) $(TB_DIR)/four_state/$$run.log; then passed=$$((passed + 1)); echo "run $$run: pass"; \
 	  else failed=$$((failed + 1)); echo "run $$run: FAIL (see $(TB_DIR)/four_state/$$run.log)"; grep -m 5 'BENCH FAIL' $(TB_DIR)/four_state/$$run.log; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
