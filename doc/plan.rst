@@ -338,10 +338,24 @@ channel of about 10 um. The 24 macros are 401 um wide and the twelve
 channels 120 um, which sets the core width of about 530 um. Below the row
 lies a standard-cell band about 90 um tall.
 
+Outline. The outline was fixed at RTL freeze from the netlist of commit
+2340a2f and does not move with later netlists. That netlist holds
+36,685 um2 of macros and 16,921 um2 of cells counted as scan flops, so
+53,606 um2 in all. At 56% this needs a core of 95,725 um2. The die width is
+529.952 um (see the reserved tracks below) and the core stands 1.08 um
+inside the die on every side, so the core is 527.792 um wide and needs
+181.37 um of height, rounded up to 672 rows of 0.27 um (181.44 um). The die
+is therefore 529.952 x 183.600 um (97,299 um2, aspect 2.89). The layout
+settings give these two figures, and the utilization script holds the
+floorplan of every later netlist to 56% within one point.
+
 The quad input, the packer and the context array sit in the west half of
 the band, with the allocator and setup write next to them. The launch, the
 wave map, the read control, the view-constant macros (two rows of four
-against the south edge) and the return registers sit in the east third. The
+near the south edge) and the return registers sit in the east third. The
+view-constant rows stand 4.32 um off the core's south edge and their pin
+channels are 14 um wide, since with the rows on the edge the lower macros'
+pins could escape only northwards and the channel's mouth overflowed. The
 long buses run east-west on M4 and M6 over and along the bank row. The
 channels and vertical hops use M3, M5 and the two free tracks in three of M7.
 

@@ -27,7 +27,7 @@ proc instances_of {master} {
   return [lmap item [lsort -dictionary -index 0 $found] {lindex $item 1}]
 }
 
-# Size the core from the cell area with scan flops in place of plain ones
+# Report the utilization that the fixed outline gives this netlist, with scan flops in place of plain ones
 set macro_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -47,11 +47,11 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 set core_width [expr {$die_width - 2 * $core_margin}]
-set core_height [expr {($macro_area + $cell_area) / $core_utilization / $core_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 puts [format "floorplan: macros %.0f um2, cells %.0f um2 with scan flops" $macro_area $cell_area]
-puts [format "floorplan: die %.3f x %.3f um, aspect %.2f" $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "floorplan: die %.3f x %.3f um, aspect %.2f, utilization %.1f%% (planned %.0f%%)" \
+  $die_width $die_height [expr {$die_width / $die_height}] \
+  [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}] [expr {100.0 * $core_utilization}]]
 
 # Check that the die width keeps the reserved M7 tracks under mirroring
 set groups [expr {($die_width - 2 * $m7_offset) / ($m7_pitch * $m7_reserved_every)}]
@@ -111,20 +111,22 @@ foreach {west east} $bank_macros {
   set x [snap_up [expr {$east_x + $bank_width + $macro_joint}] $site_width $core_llx]
 }
 
-# Place the view constants in two rows of four against the south edge, east third
+# Place the view constants in two rows of four near the south edge, east third.
+# The rows stand off the core's edge and their channels are wider than the banks', since
+# the lower macros' pins could otherwise escape only northwards through the channel.
 set const_macros [instances_of fakeram7_128x64]
 set const_master [[lindex $const_macros 0] getMaster]
 set const_width [expr {[$const_master getWidth] / double($dbu)}]
 set const_height [expr {[$const_master getHeight] / double($dbu)}]
-set const_pair [expr {2 * $const_width + $bank_channel + $macro_joint}]
+set const_pair [expr {2 * $const_width + $const_channel + $macro_joint}]
 set const_start [expr {$core_urx - $const_east_gap - 2 * $const_pair}]
-set const_y [expr {ceil($core_lly / 0.048) * 0.048}]
+set const_y [expr {ceil(($core_lly + $const_south_gap) / 0.048) * 0.048}]
 foreach inst $const_macros index {0 1 2 3 4 5 6 7} {
   set column [expr {$index / 2}]
   set row [expr {$index % 2}]
   set x [expr {$const_start + ($column / 2) * $const_pair}]
   if {$column % 2} {
-    set x [expr {$x + $const_width + $bank_channel}]
+    set x [expr {$x + $const_width + $const_channel}]
     set orient R0
   } else {
     set orient MY
@@ -135,9 +137,11 @@ foreach inst $const_macros index {0 1 2 3 4 5 6 7} {
 }
 for {set pair 0} {$pair < 2} {incr pair} {
   set channel_x [snap [expr {$const_start + $pair * $const_pair + $const_width}] $site_width $core_llx]
-  lappend channels [list $channel_x $const_y [expr {$channel_x + $bank_channel}] \
+  lappend channels [list $channel_x $core_lly [expr {$channel_x + $const_channel}] \
     [expr {$const_y + 2 * $const_height + $macro_joint}]]
 }
+lappend channels [list [snap $const_start $site_width $core_llx] $core_lly \
+  [snap [expr {$const_start + 2 * $const_pair}] $site_width $core_llx] $const_y]
 
 # Place the wave map near the east edge, pins towards the read-request pins
 set map [lindex [instances_of fakeram7_64x28] 0]

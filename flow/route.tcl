@@ -14,7 +14,8 @@ file mkdir $reports
 foreach {layer adjustment} $route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set overflow [global_route_overflow route -allow_congestion -congestion_iterations $route_iterations]
+set overflow [global_route_overflow route -allow_congestion -congestion_iterations $route_iterations \
+  -congestion_report_file $reports/route_congestion_first.rpt]
 puts "route: first global route overflow $overflow"
 
 # Repair slew, load and fanout on the global routes, the test controls freed as in placement.

@@ -7,6 +7,12 @@ set layout_dir build/wpk/layout
 set netlist build/wpk/synth/wpk.v
 set sdc_file constraints/wpk_func.sdc
 set shift_sdc_file constraints/wpk_shift.sdc
+if {[info exists ::env(WPK_LAYOUT_DIR)]} {
+  set layout_dir $::env(WPK_LAYOUT_DIR)
+}
+if {[info exists ::env(WPK_THREADS)]} {
+  set threads $::env(WPK_THREADS)
+}
 if {[info exists ::env(WPK_NETLIST)]} {
   set netlist $::env(WPK_NETLIST)
 }
@@ -63,9 +69,10 @@ set m7_width 0.032
 set m7_reserved_every 3
 
 # Floorplan
-set core_utilization 0.56
-set aspect_target 3.0
+# The outline is fixed at RTL freeze (the plan, floorplan): 56% of the core at about 3:1
 set die_width 529.952
+set die_height 183.600
+set core_utilization 0.56
 set core_margin 1.08
 set row_height 0.27
 set site_width 0.054
@@ -73,6 +80,8 @@ set macro_halo 1.08
 set bank_channel 10.0
 set macro_joint 0.216
 set const_east_gap 36.0
+set const_channel 14.0
+set const_south_gap 4.32
 set map_east_gap 36.0
 set map_north_gap 8.0
 
