@@ -73,6 +73,7 @@ set m7_reserved_every 3
 set die_width 529.952
 set die_height 183.600
 set core_utilization 0.56
+set aspect_target 3.0
 set core_margin 1.08
 set row_height 0.27
 set site_width 0.054

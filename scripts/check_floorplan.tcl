@@ -162,7 +162,7 @@ for {set i 0} {$i < [llength $banks]} {incr i 2} {
 result banks [expr {$order_ok && ![llength $faults]}] \
   [expr {[llength $faults] ? [join [lrange $faults 0 3] "; "] : "[llength $banks] macros, $channels channels"}]
 
-# View constants and wave map: south edge, east third
+# View constants and wave map: near the south edge, east third
 set faults {}
 set consts [macros_of fakeram7_128x64]
 set rows {}
@@ -178,8 +178,8 @@ foreach inst $consts {
 }
 set bottom [lindex [lsort -real [dict keys $rows]] 0]
 if {[llength $consts] != 8 || [dict size $rows] != 2 || [lsort -unique [dict values $rows]] ne 4 \
-    || $bottom - $die_y1 - $core_margin > 1.0} {
-  lappend faults "constants not in two rows of four against the south edge: $rows"
+    || abs($bottom - $die_y1 - $core_margin - $const_south_gap) > 0.1} {
+  lappend faults "constants not in two rows of four $const_south_gap um off the south edge: $rows"
 }
 set map [lindex [macros_of fakeram7_64x28] 0]
 if {[lindex [box_um [$map getBBox]] 0] < $die_x2 * 2 / 3} {
@@ -202,14 +202,20 @@ foreach row [$block getRows] {
   }
 }
 set covered 0
+set const_covered 0
+set strips 0
 foreach blockage [$block getBlockages] {
   lassign [box_um [$blockage getBBox]] x1 y1 x2 y2
   if {abs($x2 - $x1 - $bank_channel) < 1.0} {
     incr covered
+  } elseif {abs($x2 - $x1 - $const_channel) < 1.0} {
+    incr const_covered
+  } elseif {abs($y2 - $y1 - $const_south_gap) < 0.5 && $x2 - $x1 > 2 * $const_channel} {
+    incr strips
   }
 }
-if {$covered < $channels + 2} {
-  lappend faults "$covered channel blockages for [expr {$channels + 2}] channels"
+if {$covered < $channels || $const_covered < 2 || $strips < 1} {
+  lappend faults "$covered of $channels bank channels, $const_covered of 2 constant channels and $strips of 1 strip below the constants blocked"
 }
 result keepouts [expr {![llength $faults]}] \
   [expr {[llength $faults] ? [join [lrange $faults 0 3] "; "] : "halo $macro_halo um clear of rows, $covered channel blockages"}]
