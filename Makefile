@@ -6,7 +6,7 @@ SIGNOFF_CONFIG ?= signoff/wpk.toml
 THREADS ?= 8
 PYTHON_EXE ?= python3
 
-.PHONY: all bench model synth equivalence floorplan place cts route finish views signoff checks ci clean
+.PHONY: all bench model synth equivalence floorplan place cts route finish views handoff signoff checks ci clean
 all: finish
 
 include tools/tools.mk
@@ -14,20 +14,28 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/bus_plan.mk
 include flow/flow.mk
+include scripts/handoff.mk
 -include model/model.mk
 
 # Whole sign-off from a clean checkout: every stage to GDS, the project's own checks, then the command.
-# SIGNOFF_FLAGS passes options such as --record to the command.
+# A failing own check does not stop the run, so that the command always judges the layout; the target
+# fails at the end if any part failed. SIGNOFF_FLAGS passes options such as --record to the command.
 SIGNOFF_FLAGS ?=
+FINAL_NETLIST = $(BUILD)/wpk/layout/6_final.v
 signoff:
 	$(MAKE) finish
-	$(MAKE) checks
-	$(MAKE) check-floorplan
-	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(BUILD)/wpk/layout/6_final.v
-	$(MAKE) xreset XRESET_NETLIST=$(BUILD)/wpk/layout/6_final.v
-	$(MAKE) read-latency
-	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/wpk/layout/6_final.v EQUIVALENCE_DIR=$(BUILD)/wpk/equivalence_final
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	@failed=""; \
+	$(MAKE) checks || failed="$$failed checks"; \
+	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) || failed="$$failed scan-shift"; \
+	$(MAKE) xreset XRESET_NETLIST=$(FINAL_NETLIST) || failed="$$failed xreset"; \
+	$(MAKE) read-latency || failed="$$failed read-latency"; \
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FINAL_NETLIST) EQUIVALENCE_DIR=$(BUILD)/wpk/equivalence_final \
+	  || failed="$$failed equivalence"; \
+	echo "signoff: own checks failed:$${failed:- none}"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
+	echo "signoff: own checks failed:$${failed:- none}; the command exited with $$status"; \
+	test -z "$$failed" && test $$status -eq 0
 
 clean:
 	rm -rf $(BUILD)/wpk $(BUILD)/tb $(BUILD)/signoff
@@ -41,6 +49,8 @@ ci:
 	mkdir -p $(CI_OUT)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	@$(call CI_DONE,signoff-function)
+	$(MAKE) bench
+	@$(call CI_DONE,bench-with-index-check)
 	$(MAKE) synth
 	@$(call CI_DONE,synthesis)
 	$(MAKE) finish

@@ -126,6 +126,10 @@ rate. It is 10 in the delivered block.
      - in
      - 16
      - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan chain outputs
 
 .. list-table:: East edge
    :header-rows: 1
@@ -210,10 +214,6 @@ rate. It is 10 in the delivered block.
      - in
      - 6
      - wave ID retired
-   * - ``scan_out``
-     - out
-     - 16
-     - scan chain outputs
 
 Primitive life
 --------------

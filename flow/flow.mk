@@ -81,33 +81,4 @@ vt-share:
 utilization:
 	python3 scripts/utilization.py --floorplan $(LAYOUT)/1_floorplan.def --final $(LAYOUT)/6_final.def
 
-# Hand-off views from the final database
-.PHONY: views
-VIEWS := build/wpk/views
-VIEW_CORNERS := slow fast
-
-views: $(VIEWS)/wpk.lef $(VIEW_CORNERS:%=$(VIEWS)/wpk_%.lib) $(VIEWS)/wpk.v $(VIEWS)/wpk.sdc
-	$(PYTHON_EXE) scripts/check_reserved_tracks.py $(VIEWS)/wpk.lef
-	@ls -l $^ $(VIEW_CORNERS:%=$(VIEWS)/wpk_%.spef)
-
-$(VIEWS)/wpk.lef: flow/abstract.tcl $(LAYOUT)/6_final.def
-	@mkdir -p $(VIEWS)
-	$(PNR) -exit flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 || (tail -20 $(VIEWS)/abstract.log; exit 1)
-
-# Leave the driving cells out, since the model would count the clock port's into every arc
-$(VIEWS)/wpk_model.sdc: $(FUNC_SDC)
-	@mkdir -p $(VIEWS)
-	grep -v '^ *set_driving_cell' $< > $@
-
-# One session a corner, since with several loaded the fast model takes the slow clock-to-output
-$(VIEWS)/wpk_%.lib: flow/timing_model.tcl $(LAYOUT)/6_final.def $(VIEWS)/wpk_model.sdc
-	WPK_VIEW_CORNER=$* WPK_VIEW_SDC=$(VIEWS)/wpk_model.sdc \
-	  $(PNR) -exit flow/timing_model.tcl > $(VIEWS)/timing_model_$*.log 2>&1 || (tail -20 $(VIEWS)/timing_model_$*.log; exit 1)
-
-$(VIEWS)/wpk.v: $(LAYOUT)/6_final.def
-	@mkdir -p $(VIEWS)
-	cp $(LAYOUT)/6_final.v $@
-
-$(VIEWS)/wpk.sdc: $(LAYOUT)/6_final.def
-	@mkdir -p $(VIEWS)
-	cp $(LAYOUT)/6_final.sdc $@
+# The hand-off views, their checks and the views target are in scripts/handoff.mk
