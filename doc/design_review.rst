@@ -4,8 +4,9 @@ Laon-WPK design review
 The plan's design review, made before design work from the statement of
 work and the plan alone, worked concrete cases through it (R1 to R8).
 A second reading of the plan and the requirements brought four more cases,
-and the two protocol models brought four findings of their own. The table
-gives each failing case, its severity, the fix and the bench run or model
+the two protocol models brought four findings of their own, and a reading
+of the repository after the first complete sign-off runs brought six more
+(C1 to C6). The table gives each failing case, its severity, the fix and the bench run or model
 that covers it. Runs are those of the testbench guide (``+test=NAME``), and
 models those of the model guide.
 
@@ -186,3 +187,71 @@ Protocol models
      - minor
      - No eviction is made in a cycle in which another context closes.
      - ``evict``; ``mixed``
+
+Closure review
+--------------
+
+These findings came from a reading of the repository at the layout of
+route-06. Each was fixed at its cause after RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Synthesis warned that four reads of 11-entry arrays in the close queue
+       and the packer could index past the end. The equivalence job then let
+       an unknown value of the RTL match anything, and sign-off's RTL match
+       left 44 of 96,982 compare points to random cycles. Those 44 were the
+       free-slot counts, whose netlist adder trees share no partial sum with
+       the RTL's chain of increments.
+     - moderate
+     - The free-slot counts are trees of two-input sums with kept partial
+       sums. Equivalence runs with no allowance for unknown values. Reads
+       that select by comparison, with 0 for a code past the end, made the
+       RTL match fail on 150 launch-queue registers (runs record closure-01),
+       so the reads stay as written and stand in ``signoff/pending``.
+     - bench index check (testbench guide); ``make equivalence``; sign-off
+       ``rtl`` in signoff-03
+   * - C2
+     - The first global route of route-06 overflowed by 1 at the pin edge of
+       a view-constant SRAM on the core's south edge, and by 7 after the hold
+       repair, since the lower macros' pins could escape only northwards.
+     - moderate
+     - The view-constant rows stand 4.32 um off the south edge with 14 um pin
+       channels, inside the fixed outline.
+     - flow gate on every global route of the route stage
+   * - C3
+     - The floorplan derived the die height from the cell area, so any
+       netlist change moved the frozen outline.
+     - moderate
+     - The die is set to 529.952 x 183.600 um in the settings, derived once in
+       the plan. Utilization is a check of the project's own script.
+     - utilization script; sign-off goal ``die_area_um2``
+   * - C4
+     - Setup after the clock tree stage missed by 8.4 ps. The tree clocks the
+       gated launch-data registers about 70 ps before the mean arrival that
+       the ``wave_ready`` budget counts from, and the repair priced area so
+       high against period that it stopped short.
+     - minor
+     - The repair at the clock tree stage prices 1% of period at up to 50%
+       of area (it was 20%), and closes the stage's setup.
+     - flow gate at the clock tree stage
+   * - C5
+     - Run records and the top Makefile named tools outside ``tools/``, and
+       build folders were named after a role.
+     - minor
+     - Tool words moved into ``tools/`` (a log excerpt, the ``equivalence``
+       target). Build folders are named after runs.
+     - reading of the repository
+   * - C6
+     - ``make ci`` ended by printing a fixed count of passed steps.
+     - minor
+     - Each step that passes is listed as it ends, and the last line prints
+       that list.
+     - ``make ci``
