@@ -298,45 +298,24 @@ module wpk_slot_allocator (
   end
 
   // Count free slots in two registered steps
-  // Both counts are trees of two-input sums whose partial sums are kept, so
-  // that the netlist holds the RTL's partial sums and the register match with
-  // the RTL is proved level by level instead of across a whole count.
-  (* keep *) logic [127:0][1:0] free_pair;
-  (* keep *) logic [63:0][2:0]  free_quad;
-  (* keep *) logic [31:0][3:0]  free_octet;
   logic [4:0] group_free [16];
   logic [4:0] group_free_q [16];
-  (* keep *) logic [7:0][5:0]   total_pair;
-  (* keep *) logic [3:0][6:0]   total_quad;
-  (* keep *) logic [1:0][7:0]   total_octet;
   logic [8:0] free_total;
 
   always_comb begin
-    for (int i = 0; i < 128; i++) begin
-      free_pair[i] = {1'b0, ~slot_granted[2*i]} + {1'b0, ~slot_granted[2*i+1]};
-    end
-    for (int i = 0; i < 64; i++) begin
-      free_quad[i] = {1'b0, free_pair[2*i]} + {1'b0, free_pair[2*i+1]};
-    end
-    for (int i = 0; i < 32; i++) begin
-      free_octet[i] = {1'b0, free_quad[2*i]} + {1'b0, free_quad[2*i+1]};
-    end
     for (int g = 0; g < 16; g++) begin
-      group_free[g] = {1'b0, free_octet[2*g]} + {1'b0, free_octet[2*g+1]};
+      group_free[g] = '0;
+      for (int i = 0; i < 16; i++) begin
+        group_free[g] = group_free[g] + {4'd0, ~slot_granted[16*g+i]};
+      end
     end
   end
 
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      total_pair[i] = {1'b0, group_free_q[2*i]} + {1'b0, group_free_q[2*i+1]};
+    free_total = '0;
+    for (int g = 0; g < 16; g++) begin
+      free_total = free_total + {4'd0, group_free_q[g]};
     end
-    for (int i = 0; i < 4; i++) begin
-      total_quad[i] = {1'b0, total_pair[2*i]} + {1'b0, total_pair[2*i+1]};
-    end
-    for (int i = 0; i < 2; i++) begin
-      total_octet[i] = {1'b0, total_quad[2*i]} + {1'b0, total_quad[2*i+1]};
-    end
-    free_total = {1'b0, total_octet[0]} + {1'b0, total_octet[1]};
   end
 
   always_ff @(posedge clk) begin
