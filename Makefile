@@ -17,14 +17,17 @@ include flow/flow.mk
 include scripts/handoff.mk
 -include model/model.mk
 
-# Whole sign-off from a clean checkout: every stage to GDS, the project's own checks, then the command.
-# A failing own check does not stop the run, so that the command always judges the layout; the target
-# fails at the end if any part failed. SIGNOFF_FLAGS passes options such as --record to the command.
+# Whole sign-off from a clean checkout: every stage to GDS, then the command and the project's own checks
+# side by side, since the command runs mostly on one core for hours. A failing own check does not stop the
+# run; the target fails at the end if any part failed. SIGNOFF_FLAGS passes options such as --record.
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOG ?= $(BUILD)/signoff_run.log
 FINAL_NETLIST = $(BUILD)/wpk/layout/6_final.v
 signoff:
 	$(MAKE) finish
-	@failed=""; \
+	@echo "signoff: the command runs in the background, its log is $(SIGNOFF_LOG)"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1 & command=$$!; \
+	failed=""; \
 	$(MAKE) checks || failed="$$failed checks"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) || failed="$$failed scan-shift"; \
@@ -32,8 +35,9 @@ signoff:
 	$(MAKE) read-latency || failed="$$failed read-latency"; \
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FINAL_NETLIST) EQUIVALENCE_DIR=$(BUILD)/wpk/equivalence_final \
 	  || failed="$$failed equivalence"; \
-	echo "signoff: own checks failed:$${failed:- none}"; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
+	echo "signoff: own checks failed:$${failed:- none}; waiting for the command"; \
+	wait $$command; status=$$?; \
+	cat $(SIGNOFF_LOG); \
 	echo "signoff: own checks failed:$${failed:- none}; the command exited with $$status"; \
 	test -z "$$failed" && test $$status -eq 0
 

@@ -211,11 +211,12 @@ route-06. Each was fixed at its cause after RTL freeze.
        free-slot counts, whose netlist adder trees share no partial sum with
        the RTL's chain of increments.
      - moderate
-     - The free-slot counts are trees of two-input sums with kept partial
-       sums. Equivalence runs with no allowance for unknown values. Reads
-       that select by comparison, with 0 for a code past the end, made the
-       RTL match fail on 150 launch-queue registers (runs record closure-01),
-       so the reads stay as written and stand in ``signoff/pending``.
+     - Equivalence gives unknown values no allowance but for reads past an
+       end. Reads that select by comparison, with 0 for a code past the end,
+       made the RTL match fail on 150 launch-queue registers, and kept
+       partial sums in the free-slot counts left them undecided and cost
+       setup (runs record closure-01). The RTL of freeze stands, and the
+       reads and the counts stand in ``signoff/pending``.
      - bench index check (testbench guide); ``make equivalence``; sign-off
        ``rtl`` in signoff-03
    * - C2

@@ -15,9 +15,16 @@ Sign-off's RTL match of signoff-02 left 44 of 96,982 compare points to
 random cycles, all of them the free-slot counts of the slot allocator
 (``group_free_q`` and ``status_free_slots``). The RTL wrote each count as a
 chain of 16 increments, and synthesis built adder trees that share no
-partial sum with that chain, so the match could not split the proof. The
-counts are now trees of two-input sums whose partial sums are kept. In the
-RTL match of run rtl-03 none of these registers was left undecided.
+partial sum with that chain, so the match could not split the proof. A
+change wrote the counts as trees of two-input sums with kept partial sums.
+That did not help: in run rtl-05 the match still left 49 points of these
+counts to random cycles (41 bits of ``group_free_q``, 8 of
+``status_free_slots``). A likely cause, not verified, is that the match's
+reading of the RTL joins the chained sums into one multi-operand sum, which
+leaves the kept partial sums of the netlist without a partner. Run rtl-03 had listed none of them,
+but it had stopped at its first differences with a smaller effort. The
+change also cost setup (below), so the counts are back to the RTL of freeze
+and their points rest on random cycles, which found no difference.
 
 Reads past the end
 ------------------
@@ -61,7 +68,7 @@ occurs in any run.
      - fail, 150 registers differ
    * - rtl-05
      - reads as written, counts as trees
-     - see below
+     - pass, 49 points on random cycles
 
 Clock tree repair
 -----------------
