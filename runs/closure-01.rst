@@ -77,17 +77,40 @@ After the clock tree of route-06 the slow corner missed setup by 8.4 ps,
 from ``wave_ready`` into the launch data registers. The tree clocked those
 gated registers about 70 ps before the mean arrival that the port budget
 counts from (342 ps against 411 ps), and after routing they sat at the mean
-(418.8 ps against 416.5 ps), so the miss belongs to the stage. The repair
-stopped with::
+(418.8 ps against 416.5 ps). The repair stopped with::
 
     Room was not short (36032 um^2 free, 191.7 % of the cells): further steps
     gained less than they cost. At this slack 1 % of the period is worth
     16.0 % of area.
 
-The repair priced 1% of period at up to 20% of area. At 50% the stage went
-from -31.6 ps after the tree to +1.3 ps (experiment cts-b), for 0.03% of
-area in its last steps, and that route (experiment r1) ended at +10.9 ps
-setup and +8.6 ps hold with no router violation.
+The repair priced 1% of period at up to 20% of area. At 50% the stage of
+the netlist with reads by comparison went from -31.6 ps after the tree to
++1.3 ps (experiment cts-b), and its route (experiment r1) ended at +10.9 ps
+setup and +8.6 ps hold with no router violation. With the RTL of freeze the
+same price left the stage at -18.0 ps from -28.9 ps right after the tree
+(experiment x1 and route-07): the worst paths still end at port-facing
+registers that the stage's wire estimate clocks early, and the repair again
+judged further steps not worth their cost. The stage's miss therefore stays
+in ``signoff/pending``. Closing it at its cause needs the tree's latencies
+at this stage to match the routed ones, for example by timing the built
+tree on global routes of the clock nets before the repair; that was not
+tried.
+
+signoff-03, stopped
+-------------------
+
+``make signoff --record`` at commit 8979b48 (free-slot counts with kept
+partial sums) ran the flow and all own checks, which passed, and was
+stopped once the sign-off command had started. Its flow missed setup after
+routing::
+
+    cts: setup worst slack -53.3 ps, total -4394.9 ps
+    final: setup worst slack -10.4 ps, total -41.6 ps
+
+The worst path ran from ``retire_wave`` into ``u_retire.stage_hit_q``, and
+a repair on the extracted wires at a price of 100% of area for 1% of period
+gained nothing. The free-slot counts went back to the RTL of freeze, and
+signoff-04 started at commit 156b9ca.
 
 Global route overflow
 ---------------------
@@ -125,11 +148,21 @@ Global route overflow
      - +1.3
      - 1, not run
      - wave map pin edge
+   * - signoff-03
+     - as cts-b, counts with kept partial sums
+     - -53.3
+     - 3, 1
+     - not read
+   * - x1, route-07
+     - as cts-b, RTL of freeze
+     - -18.0
+     - 10, 5
+     - not read
 
 Lifting the view-constant rows and widening their channels cleared the hot
-spot at their pin edge. What stays is one gcell edge over the adjusted
-capacity by one track, with free tracks left, at a place that moves with
-each change. Lower density and the outward-facing columns cost setup after
+spot at their pin edge. What stays are single gcell edges over the adjusted
+capacity, with free tracks left, at places that move with each change, and
+with the RTL of freeze there are ten of them at the first global route. Lower density and the outward-facing columns cost setup after
 the tree. The layout keeps the settings of cts-b, and the overflow stands in
 ``signoff/pending``.
 

@@ -10,6 +10,8 @@ HANDOFF_TIMED_PORTS ?= rdret_valid wave_valid alloc_valid quad0_valid rdreq_vali
 VIEWS := build/wpk/views
 PYTHON_EXE ?= python3
 RUN ?=
+# The commit at which the layout run was built, if not the checked-out one
+COMMIT ?=
 
 HANDOFF_NAMES := wpk.gds wpk.lef $(HANDOFF_CORNERS:%=wpk_%.lib) $(HANDOFF_CORNERS:%=wpk_%.spef) wpk.v \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=wpk_$(mode)_%.sdc)) wpk_scan_chains.txt bus_plan.rst
@@ -122,4 +124,4 @@ $(HANDOFF_CORNERS:%=handoff-check-liberty-%): handoff-check-liberty-%: $(HANDOFF
 
 # Sizes, checksums, run and commit of every view, written once the checks have passed
 $(HANDOFF_DIR)/manifest.csv: handoff-run handoff-views handoff-checks scripts/manifest.py
-	python3 scripts/manifest.py --run '$(RUN)' --out $@ $(HANDOFF_FILES)
+	python3 scripts/manifest.py --run '$(RUN)' $(if $(COMMIT),--commit '$(COMMIT)') --out $@ $(HANDOFF_FILES)

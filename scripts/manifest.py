@@ -28,6 +28,7 @@ def commit():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="name of the layout run, for example route-06")
+    parser.add_argument("--commit", help="commit at which the layout run was built; default: the checked-out one")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("files", nargs="+", type=Path)
     arguments = parser.parse_args()
@@ -35,7 +36,10 @@ def main():
     if not re.fullmatch(r"[A-Za-z0-9][A-Za-z0-9._-]*", arguments.run):
         print(f"manifest: FAILED, '{arguments.run}' is no run name; give one with RUN=")
         return 1
-    revision = commit()
+    revision = arguments.commit or commit()
+    if not re.fullmatch(r"[0-9a-f]{7,40}(-dirty)?", revision):
+        print(f"manifest: FAILED, '{revision}' is no commit")
+        return 1
     print(f"manifest: run {arguments.run}, commit {revision}")
 
     # The bus plan names the routed run it was measured on, which must be this one
