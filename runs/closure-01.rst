@@ -90,11 +90,12 @@ setup and +8.6 ps hold with no router violation. With the RTL of freeze the
 same price left the stage at -18.0 ps from -28.9 ps right after the tree
 (experiment x1 and route-07): the worst paths still end at port-facing
 registers that the stage's wire estimate clocks early, and the repair again
-judged further steps not worth their cost. The stage's miss therefore stays
-in ``signoff/pending``. Closing it at its cause needs the tree's latencies
-at this stage to match the routed ones, for example by timing the built
-tree on global routes of the clock nets before the repair; that was not
-tried.
+judged further steps not worth their cost. Timing route-07's clock tree database on global
+routes instead of the placement estimate (experiment ctsest) read -71.4 ps
+against -16.5 ps, so an estimate closer to the routes would show a larger
+miss at this stage, not a smaller one; the route stage's repair on global
+routes closes it (route-07: +7.6 ps after routing). The stage's miss stays
+in ``signoff/pending``.
 
 signoff-03, stopped
 -------------------
