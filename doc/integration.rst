@@ -5,8 +5,11 @@ Laon-WPK is hardened once as the flat ASAP7 block ``wpk`` and placed four
 times in the GPU, one copy beside each shader cluster. You receive it as
 one hand-off folder, written by ``make handoff`` from the final database of
 a layout run. The figures on this page were measured on the layout of run
-route-06 and its whole sign-off run signoff-02. Each table names its run,
-and each will be measured again on the final run.
+route-07 and on its hand-off. The figures that only a whole sign-off run
+gives (static drop, power, clock arrival at each corner and the least hold
+slack) still come from signoff-02, the sign-off run of the earlier layout
+route-06, until signoff-04 has signed off route-07. Each table names its
+run, and each will be measured again on the final run.
 
 Hand-off folder
 ---------------
@@ -23,7 +26,8 @@ Hand-off folder
        pins on M9, every layer blocked but the reserved M7 tracks
      - floorplan, placement and routing of the top level
    * - ``wpk.gds``
-     - the layout, with empty cells for the three SRAM macros
+     - the layout, with the 33 SRAMs left as empty cells of their three
+       masters
      - the chip's GDS merge, DRC and LVS (merge the macros' own layouts
        by cell name)
    * - ``wpk_slow.lib``, ``wpk_fast.lib``
@@ -34,8 +38,9 @@ Hand-off folder
      - the final netlist with its scan chains, taps and fillers
      - flat timing, gate-level simulation and LVS of the top level
    * - ``wpk_slow.spef``, ``wpk_fast.spef``
-     - the block's extracted wires, the same in both files, since one set
-       of extraction rules serves both corners
+     - the block's extracted wires, with the same total capacitance on
+       every net in both files, since one set of extraction rules serves
+       both corners
      - flat timing with ``wpk.v``, one copy of the SPEF for each copy of
        the block
    * - ``wpk_func_slow.sdc``, ``wpk_func_fast.sdc``, ``wpk_shift_slow.sdc``,
@@ -61,8 +66,8 @@ them on the final database, one corner at a time as sign-off does. Each
 budget therefore names the register nearest the mean at that corner as its
 reference pin, and the files read no other file. That register can differ
 from sign-off's choice, since the router's extraction and sign-off's differ
-a little. On route-06 the two registers of the slow corner were 0.2 ps
-apart.
+a little. On route-06 and signoff-02 the two registers of the slow corner
+were 0.2 ps apart.
 
 Outline and pins
 ----------------
@@ -72,7 +77,7 @@ attribute-bank SRAMs fill the north edge, and every signal pin lies in the
 southern 98 um of its edge. Signal pins are on M4 and M6 only, each
 0.084 um (M4) or 0.069 um (M6) deep from the edge.
 
-.. list-table:: Pins by interface (route-06)
+.. list-table:: Pins by interface (route-07), pin centres
    :header-rows: 1
 
    * - interface
@@ -85,61 +90,61 @@ southern 98 um of its edge. Signal pins are on M4 and M6 only, each
      - ``quad0_*``, ``quad1_*``
      - west
      - 132
-     - 78, 54
-     - 20.6 to 66.3
+     - 81, 51
+     - 9.9 to 66.5
    * - slot grant
      - ``alloc_*``
      - west
      - 10
      - 7, 3
-     - 42.3 to 47.3
+     - 44.2 to 53.9
    * - primitive setup
      - ``setup_*``
      - west
      - 398
-     - 232, 166
-     - 63.9 to 95.6
+     - 237, 161
+     - 62.7 to 94.1
    * - configuration
      - ``apb_*`` with ``apb_clk`` and ``apb_rst_n``
      - west
      - 85
-     - 56, 29
-     - 23.2 to 97.4
+     - 50, 35
+     - 28.9 to 97.4
    * - core clock and reset
      - ``clk``, ``rst_n``
      - west
      - 2
      - 2, 0
-     - 46.2 (``rst_n``), 91.8 (``clk``)
+     - 50.1 (``rst_n``), 91.8 (``clk``)
    * - test
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - west
      - 34
-     - 19, 15
+     - 18, 16
      - 1.2 to 97.2
    * - wave launch
      - ``wave_*``
      - east
      - 260
-     - 144, 116
-     - 1.2 to 93.1
+     - 157, 103
+     - 3.3 to 95.7
    * - read request and return
      - ``rdreq_*``, ``rdret_*``
      - east
      - 551
-     - 326, 225
-     - 1.3 to 97.4
+     - 315, 236
+     - 43.8 to 97.4
    * - retire
      - ``retire_*``
      - east
      - 8
      - 4, 4
-     - 46.1 to 58.1
+     - 51.3 to 60.1
 
-The west edge holds 661 pins and the east edge 819. ``clk`` enters at
-mid-height. The ports, their widths and formats are those of the Laon-WPK
-interface page. Note that the scan outputs sit on the west edge with the
-scan inputs.
+The west edge holds 661 pins and the east edge 819, 871 of them on M4 and
+609 on M6. ``clk`` enters at mid-height. The ports, their widths and
+formats are those of the Laon-WPK interface page. Note that the scan
+outputs sit on the west edge with the scan inputs.
 
 Placing the copies
 ------------------
@@ -193,7 +198,7 @@ inside the block. The supply pins are the M9 straps, which run the height
 of the block from ``y`` = 1.071 um to 182.529 um. Your grid connects to a
 copy only through these M9 shapes.
 
-.. list-table:: Supply pins on M9 (route-06), centres from the copy's west edge
+.. list-table:: Supply pins on M9 (route-07), centres from the copy's west edge
    :header-rows: 1
 
    * - net
@@ -306,7 +311,7 @@ them.
      - 14.5
      - 174.9
 
-.. list-table:: Spread of ``clk`` at the registers, latest arrival (route-06)
+.. list-table:: Spread of ``clk`` at the registers, latest arrival (route-07)
    :header-rows: 1
 
    * - corner
@@ -314,19 +319,19 @@ them.
      - skew (ps)
      - SRAM clock pins from the register mean (ps)
    * - slow
-     - 389.1 to 439.0
-     - 49.9
-     - -14.2 to 0.0
+     - 374.1 to 429.9
+     - 55.8
+     - -16.3 to +17.6
    * - fast
-     - 270.5 to 307.5
-     - 36.9
-     - -13.8 to -0.1
+     - 259.8 to 303.4
+     - 43.6
+     - -14.9 to +3.5
 
 Every ready and valid output comes from a register, gated by the reset of
 its domain. Most inputs go straight to a register, but a few reach far more
 logic, and two reach an SRAM directly.
 
-.. list-table:: Registers at the ports (route-06)
+.. list-table:: Registers at the ports (route-07)
    :header-rows: 1
    :widths: 30 70
 
@@ -363,8 +368,8 @@ logic, and two reach an SRAM directly.
 The gated ready and valid outputs reach their pins later than the others,
 since the reset gate crosses the die from the west edge. At the slow corner
 the latest of ``rdret_valid``, ``wave_valid`` and ``alloc_valid`` leave
-their pins 650.5, 667.5 and 754.6 ps after the ``clk`` edge at the pin
-(route-06, on-chip variation included).
+their pins 657.3, 652.3 and 667.8 ps after the ``clk`` edge at the pin
+(route-07 hand-off, on-chip variation included).
 
 Timing at the top level
 -----------------------
@@ -392,22 +397,27 @@ The hand-off's own check holds each model to the flat block. It times the
 final netlist with the hand-off's SPEF and functional constraints in the
 open timer, and compares six ports at both corners.
 
-.. list-table:: Liberty views against the flat block (route-06)
+.. list-table:: Liberty views against the flat block (route-07 hand-off)
    :header-rows: 1
 
    * - corner
-     - figures
+     - figures within 10 ps
      - largest difference (ps)
      - where
    * - slow
-     - 24
-     - 5.2
+     - 24 of 24
+     - 4.4
      - hold of ``rdreq_valid``, the model the more cautious
    * - fast
-     - 24
-     - 1.4
-     - late clock-to-output of ``rdret_valid``, ``wave_valid`` and
-       ``alloc_valid``
+     - 24 of 24
+     - 2.4
+     - setup of ``setup_valid``, the model the more cautious
+
+The check loads each output with 10 fF plus the capacitance that the model
+gives the output pin itself (4.35 fF on ``alloc_valid``, 3.75 fF on
+``rdret_valid`` and 0.55 fF on ``wave_valid``), as your timer will. A top
+level that loads the slow model with 10 fF and derates it by 5% times
+``alloc_valid`` at 667.3 ps, against 667.8 ps in the flat block.
 
 Leave at least 10 ps of hold slack at every port of a copy when you time
 with the Liberty views, beyond your own hold uncertainty. That is the
@@ -483,10 +493,10 @@ holds one FP32 value.
 
 A full load is 2,048 words. Each access ends within eight ``apb_clk``
 cycles, so a copy is loaded in at most 164 us at 100 MHz. Each copy has its
-own APB port, so the four can be loaded side by side. Each access takes one cycle of ``rdreq_ready``
-from the cluster, or two for a write while constant reads keep its SRAM
-busy. A read of a constant taken before a write's bubble returns the old
-value, and one taken after it the new value.
+own APB port, so the four can be loaded side by side. Each access takes one
+cycle of ``rdreq_ready`` from the cluster, or two for a write while constant
+reads keep its SRAM busy. A read of a constant taken before a write's bubble
+returns the old value, and one taken after it the new value.
 
 Scan
 ----
@@ -497,7 +507,7 @@ Every register but those of the two reset synchronizers is a scan flop.
 Both clocks shift at 100 MHz, and each scan port has a budget of 3,000 ps in
 the shift mode. Each chain holds the registers of one clock only.
 
-.. list-table:: Scan chains (route-06)
+.. list-table:: Scan chains (route-07)
    :header-rows: 1
 
    * - chains

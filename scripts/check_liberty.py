@@ -8,9 +8,9 @@ import re
 import sys
 from pathlib import Path
 
-# A right model lay within 5.2 ps of the flat block on route-06, on the cautious side. A driving cell left
-# in the model's constraints adds about 37 ps to each slow clock-to-output arc there, and a fast model with
-# the slow clock-to-output would be some 170 ps off, so 10 ps catches both.
+# A right model stays within a few ps of the flat block. A driving cell left in the model's constraints adds
+# tens of ps to each slow clock-to-output arc, and a fast model with the slow clock-to-output is off by well
+# over 100 ps, so 10 ps catches both.
 TOLERANCE_PS = 10.0
 
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
@@ -167,7 +167,9 @@ def arc_value(pin, row, templates, time_scale, load_scale):
                and timing.attributes.get("related_pin") == "clk"]
     if not timings:
         raise ValueError(f"no {TIMING_TYPES[check]} arc from clk")
-    inputs = {"total_output_net_capacitance": float(row["load_ff"] or 0) / load_scale,
+    # A timer adds the model's own pin capacitance to the load outside
+    pin_load = float(pin.attributes.get("capacitance", 0) or 0)
+    inputs = {"total_output_net_capacitance": float(row["load_ff"] or 0) / load_scale + pin_load,
               "constrained_pin_transition": float(row["data_slew_ps"] or 0) / time_scale}
     for variable in SLEW_VARIABLES:
         inputs[variable] = float(row["clock_slew_ps"]) / time_scale
