@@ -160,6 +160,13 @@ Global route overflow
      - 10, 5
      - not read
 
+In route-07, nine of the ten edges of the first global route stand in one
+column at x = 222.3 to 222.9 um, between y = 36 and 50 um, with
+horizontal demand over capacity by one track each. Their nets are mostly
+roots of gated clock branches (``clknet_0_*``) and unnamed data nets
+crossing from the west half into the middle of the band; which bus they
+belong to was not traced.
+
 Lifting the view-constant rows and widening their channels cleared the hot
 spot at their pin edge. What stays are single gcell edges over the adjusted
 capacity, with free tracks left, at places that move with each change, and
