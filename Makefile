@@ -17,17 +17,16 @@ include flow/flow.mk
 include scripts/handoff.mk
 -include model/model.mk
 
-# Whole sign-off from a clean checkout: every stage to GDS, then the command and the project's own checks
-# side by side, since the command runs mostly on one core for hours. A failing own check does not stop the
-# run; the target fails at the end if any part failed. SIGNOFF_FLAGS passes options such as --record.
+# Whole sign-off from a clean checkout: every stage to GDS, the project's own checks, then the command.
+# The command runs after the checks, since with other jobs beside it it ran out of memory (runs record
+# signoff-04).
+# A failing own check does not stop the run; the target fails at the end if any part failed.
+# SIGNOFF_FLAGS passes options such as --record to the command.
 SIGNOFF_FLAGS ?=
-SIGNOFF_LOG ?= $(BUILD)/signoff_run.log
 FINAL_NETLIST = $(BUILD)/wpk/layout/6_final.v
 signoff:
 	$(MAKE) finish
-	@echo "signoff: the command runs in the background, its log is $(SIGNOFF_LOG)"; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1 & command=$$!; \
-	failed=""; \
+	@failed=""; \
 	$(MAKE) checks || failed="$$failed checks"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) scan-shift SCAN_SHIFT_NETLIST=$(FINAL_NETLIST) || failed="$$failed scan-shift"; \
@@ -35,9 +34,8 @@ signoff:
 	$(MAKE) read-latency || failed="$$failed read-latency"; \
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FINAL_NETLIST) EQUIVALENCE_DIR=$(BUILD)/wpk/equivalence_final \
 	  || failed="$$failed equivalence"; \
-	echo "signoff: own checks failed:$${failed:- none}; waiting for the command"; \
-	wait $$command; status=$$?; \
-	cat $(SIGNOFF_LOG); \
+	echo "signoff: own checks failed:$${failed:- none}"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	echo "signoff: own checks failed:$${failed:- none}; the command exited with $$status"; \
 	test -z "$$failed" && test $$status -eq 0
 
