@@ -5,11 +5,11 @@ Laon-WPK is hardened once as the flat ASAP7 block ``wpk`` and placed four
 times in the GPU, one copy beside each shader cluster. You receive it as
 one hand-off folder, written by ``make handoff`` from the final database of
 a layout run. The figures on this page were measured on the layout of run
-route-07 and on its hand-off. The figures that only a whole sign-off run
-gives (static drop, power, clock arrival at each corner and the least hold
-slack) still come from signoff-02, the sign-off run of the earlier layout
-route-06, until signoff-04 has signed off route-07. Each table names its
-run, and each will be measured again on the final run.
+route-07 and on its hand-off, and the static drop and hold slack by the
+partial sign-off run signoff-04b on route-07. Power and the clock arrival
+at each corner as sign-off measures them still come from signoff-02, the
+sign-off run of the earlier layout route-06. Each table names its run, and
+each will be measured again on the run that signs the block off.
 
 Hand-off folder
 ---------------
@@ -226,7 +226,7 @@ Of the 3% static drop allowed per rail, the block takes at most 1.5% from
 its M9 pins to its cells, and leaves 1.5% to your grid from the bumps to
 those pins. At the typical corner (0.70 V) your share is 10.5 mV.
 
-.. list-table:: Static drop inside the block (signoff-02, typical corner, workload activity)
+.. list-table:: Static drop inside the block (signoff-04b on route-07, typical corner, workload activity)
    :header-rows: 1
 
    * - rail
@@ -234,17 +234,17 @@ those pins. At the typical corner (0.70 V) your share is 10.5 mV.
      - block's share
      - left to the top level
    * - ``VDD``
-     - 0.82% (5.76 mV)
+     - 1.06% (7.43 mV)
      - 1.5%
      - 1.5%
    * - ``VSS``
-     - 1.07% (7.52 mV)
+     - 0.83% (5.83 mV)
      - 1.5%
      - 1.5%
 
 The drop was computed with ideal supplies at every M9 pin shape. The worst
-point lies at the wave-map SRAM near the east edge, at (485.5, 55.6) um. A
-copy draws 175.0 mW at the typical corner with the workload's activity
+point lies at the wave-map SRAM near the east edge, at (485.5, 60.0) um
+(signoff-04b). A copy draws 175.0 mW at the typical corner with the workload's activity
 (signoff-02), or about 250 mA at 0.70 V, and four copies about 1.0 A.
 
 The SRAM macros are the kit's stand-in memories, whose power is not known.
@@ -422,8 +422,8 @@ level that loads the slow model with 10 fF and derates it by 5% times
 Leave at least 10 ps of hold slack at every port of a copy when you time
 with the Liberty views, beyond your own hold uncertainty. That is the
 check's tolerance, and it bounds how far a model may differ from the block.
-Inside the block the least hold slack is 7.5 ps at the fast corner
-(signoff-02).
+Inside the block the least hold slack is 7.6 ps at the fast corner
+(signoff-04b on route-07).
 
 Resets
 ------
