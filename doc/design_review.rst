@@ -225,8 +225,10 @@ route-06. Each was fixed at its cause after RTL freeze.
        repair, since the lower macros' pins could escape only northwards.
      - moderate
      - The view-constant rows stand 4.32 um off the south edge with 14 um pin
-       channels, inside the fixed outline.
-     - flow gate on every global route of the route stage
+       channels, inside the fixed outline. Their pin edge no longer
+       overflows, but route-07 still overflows by 10 and 5 elsewhere, which
+       stands in ``signoff/pending``.
+     - flow gate on every global route of the route stage; route-07
    * - C3
      - The floorplan derived the die height from the cell area, so any
        netlist change moved the frozen outline.
@@ -241,8 +243,10 @@ route-06. Each was fixed at its cause after RTL freeze.
        high against period that it stopped short.
      - minor
      - The repair at the clock tree stage prices 1% of period at up to 50%
-       of area (it was 20%), and closes the stage's setup.
-     - flow gate at the clock tree stage
+       of area (it was 20%). That closed the stage on one netlist, but the
+       RTL of freeze still misses by 18.0 ps there (route-07), which stands
+       in ``signoff/pending``; the routed layout meets setup.
+     - flow gate at the clock tree stage; runs record closure-01
    * - C5
      - Run records and the top Makefile named tools outside ``tools/``, and
        build folders were named after a role.
