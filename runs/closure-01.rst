@@ -70,6 +70,31 @@ occurs in any run.
      - reads as written, counts as trees
      - pass, 49 points on random cycles
 
+Equivalence without allowance
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - unknown values of the RTL
+     - result
+   * - reads as selects (synth-03)
+     - held to any value
+     - equivalent
+   * - reads as written (synth-05)
+     - held to any value
+     - no answer: no relation between the registers found
+   * - reads as written (synth-05)
+     - held to any value, resets named, 4 reset cycles
+     - no answer after 20 minutes
+   * - reads as written (synth-05, route-07)
+     - the reads' own x may match any value
+     - equivalent
+
+The equivalence job therefore gives the reads past the end their allowance
+and no other unknown value.
+
 Clock tree repair
 -----------------
 
