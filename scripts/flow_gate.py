@@ -6,14 +6,15 @@ import re
 import sys
 from pathlib import Path
 
-# Figures each stage prints, and the pending key that may excuse a miss
+# Figures each stage prints, and the pending key that may excuse a miss: flow_STAGE_NAME,
+# so that a row for one stage excuses no other
 FIGURES = {
-    "setup": (r"^\w+: setup worst slack (-?[\d.]+) ps", "flow_setup_slack", lambda value: value >= 0.0),
-    "hold": (r"^\w+: hold worst slack (-?[\d.]+) ps", "flow_hold_slack", lambda value: value >= 0.0),
-    "overflow": (r"^\w+: (?:first )?global route overflow (\d+)", "flow_overflow", lambda value: value == 0),
-    "router_drc": (r"^\w+: router violations (\d+)", "flow_router_drc", lambda value: value == 0),
-    "unrouted": (r"^\w+: unrouted nets (\d+)", "flow_unrouted", lambda value: value == 0),
-    "placement": (r"^\w+: placement violations (\d+)", "flow_placement", lambda value: value == 0),
+    "setup": (r"^\w+: setup worst slack (-?[\d.]+) ps", "setup_slack", lambda value: value >= 0.0),
+    "hold": (r"^\w+: hold worst slack (-?[\d.]+) ps", "hold_slack", lambda value: value >= 0.0),
+    "overflow": (r"^\w+: (?:first )?global route overflow (\d+)", "overflow", lambda value: value == 0),
+    "router_drc": (r"^\w+: router violations (\d+)", "router_drc", lambda value: value == 0),
+    "unrouted": (r"^\w+: unrouted nets (\d+)", "unrouted", lambda value: value == 0),
+    "placement": (r"^\w+: placement violations (\d+)", "placement", lambda value: value == 0),
 }
 
 STAGE_FIGURES = {
@@ -50,14 +51,15 @@ def main():
     # Judge each figure; a figure that is not printed fails
     passed, failed = 0, 0
     for name in STAGE_FIGURES[arguments.stage]:
-        pattern, key, good = FIGURES[name]
+        pattern, item, good = FIGURES[name]
+        key = f"flow_{arguments.stage}_{item}"
         found = re.findall(pattern, text, re.M)
         if not found:
             print(f"flow gate: {name} FAILED (no figure in {log})")
             failed += 1
             continue
         # Every global route of the stage counts for overflow, the last report for the rest
-        value = max(float(item) for item in found) if name == "overflow" else float(found[-1])
+        value = max(float(figure) for figure in found) if name == "overflow" else float(found[-1])
         if good(value):
             print(f"flow gate: {name} ok ({value:g})")
             passed += 1
