@@ -50,10 +50,6 @@ module wpk_close_queue #(
   assign head_next = advance(head_q, 1);
   assign first_valid = (count_q != '0) & room_one;
   assign second_valid = (count_q > COUNT'(1)) & room_two;
-  assign first_context = context_q[head_q];
-  assign first_reason = reason_q[head_q];
-  assign second_context = context_q[head_next];
-  assign second_reason = reason_q[head_next];
 
   // Count the valid pushes ahead of each push
   logic [2:0]       ahead [PUSHES];
@@ -108,6 +104,36 @@ module wpk_close_queue #(
   assign second_after = advance(head_after, 1);
   assign left = count_q - COUNT'(pops);
 
+  // Read every entry by comparison with its pointer: a pointer past the
+  // last entry reads 0, so no read leaves the arrays
+  logic [INDEX-1:0] context_after;
+  logic [INDEX-1:0] context_second_after;
+
+  always_comb begin
+    first_context = '0;
+    first_reason = '0;
+    second_context = '0;
+    second_reason = '0;
+    context_after = '0;
+    context_second_after = '0;
+    for (int k = 0; k < SIZE; k++) begin
+      if (head_q == POINTER'(k)) begin
+        first_context = context_q[k];
+        first_reason = reason_q[k];
+      end
+      if (head_next == POINTER'(k)) begin
+        second_context = context_q[k];
+        second_reason = reason_q[k];
+      end
+      if (head_after == POINTER'(k)) begin
+        context_after = context_q[k];
+      end
+      if (second_after == POINTER'(k)) begin
+        context_second_after = context_q[k];
+      end
+    end
+  end
+
   always_comb begin
     int earlier;
     earlier = 0;
@@ -129,11 +155,11 @@ module wpk_close_queue #(
       first_onehot_q <= first_pushed;
       second_onehot_q <= second_pushed;
     end else if (left == COUNT'(1)) begin
-      first_onehot_q <= SIZE'(1) << context_q[head_after];
+      first_onehot_q <= SIZE'(1) << context_after;
       second_onehot_q <= first_pushed;
     end else begin
-      first_onehot_q <= SIZE'(1) << context_q[head_after];
-      second_onehot_q <= SIZE'(1) << context_q[second_after];
+      first_onehot_q <= SIZE'(1) << context_after;
+      second_onehot_q <= SIZE'(1) << context_second_after;
     end
   end
 

@@ -409,10 +409,24 @@ module wpk_packer #(
     .second_onehot  (handoff_second_select)
   );
 
-  assign handoff_first_slot = slot_q[handoff_first_context];
-  assign handoff_first_fill = fill_q[handoff_first_context];
-  assign handoff_second_slot = slot_q[handoff_second_context];
-  assign handoff_second_fill = fill_q[handoff_second_context];
+  // Read the handed-off contexts by comparison: a code past the last
+  // context reads 0, so no read leaves the arrays
+  always_comb begin
+    handoff_first_slot = '0;
+    handoff_first_fill = '0;
+    handoff_second_slot = '0;
+    handoff_second_fill = '0;
+    for (int c = 0; c < SIZE; c++) begin
+      if (handoff_first_context == INDEX'(c)) begin
+        handoff_first_slot = slot_q[c];
+        handoff_first_fill = fill_q[c];
+      end
+      if (handoff_second_context == INDEX'(c)) begin
+        handoff_second_slot = slot_q[c];
+        handoff_second_fill = fill_q[c];
+      end
+    end
+  end
 
   // Register the writes for Q2
   always_ff @(posedge clk) begin

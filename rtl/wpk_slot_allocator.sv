@@ -297,25 +297,54 @@ module wpk_slot_allocator (
     end
   end
 
-  // Count free slots in two registered steps
+  // Count free slots in two registered steps. Each count is a tree of
+  // ripple adders written as full-adder logic, so that synthesis keeps
+  // every partial sum and the netlist can be matched to the RTL sum by sum.
+  function automatic logic [9:0] ripple_add(input logic [8:0] a, input logic [8:0] b);
+    logic       carry;
+    logic [9:0] sum;
+    carry = 1'b0;
+    for (int i = 0; i < 9; i++) begin
+      sum[i] = a[i] ^ b[i] ^ carry;
+      carry = (a[i] & b[i]) | (a[i] & carry) | (b[i] & carry);
+    end
+    sum[9] = carry;
+    return sum;
+  endfunction
+
+  // Sum 16 values of up to 9 bits pairwise, in four levels
+  function automatic logic [8:0] tree_sum(input logic [8:0] values [16]);
+    logic [8:0] level [16];
+    logic [9:0] sum;
+    level = values;
+    for (int width = 8; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        sum = ripple_add(level[2*i], level[2*i+1]);
+        level[i] = sum[8:0];
+      end
+    end
+    return level[0];
+  endfunction
+
   logic [4:0] group_free [16];
   logic [4:0] group_free_q [16];
   logic [8:0] free_total;
 
   always_comb begin
+    logic [8:0] ones [16];
+    logic [8:0] counts [16];
+    logic [8:0] group_sum;
     for (int g = 0; g < 16; g++) begin
-      group_free[g] = '0;
       for (int i = 0; i < 16; i++) begin
-        group_free[g] = group_free[g] + {4'd0, ~slot_granted[16*g+i]};
+        ones[i] = {8'd0, ~slot_granted[16*g+i]};
       end
+      group_sum = tree_sum(ones);
+      group_free[g] = group_sum[4:0];
     end
-  end
-
-  always_comb begin
-    free_total = '0;
     for (int g = 0; g < 16; g++) begin
-      free_total = free_total + {4'd0, group_free_q[g]};
+      counts[g] = {4'd0, group_free_q[g]};
     end
+    free_total = tree_sum(counts);
   end
 
   always_ff @(posedge clk) begin
