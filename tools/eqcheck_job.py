@@ -52,20 +52,16 @@ def main():
     shutil.rmtree(inputs / "stages", ignore_errors=True)
     shutil.copytree(args.stages, inputs / "stages")
 
-    # Hold an x of the reference to any value, unless the findings show a read past the end of an array.
-    # Such a read gives x only in states that the reset never reaches, and the proof without the
-    # allowance finds no relation between the registers (signoff/pending, rtl_index_reads).
+    # Hold an x of the reference to one value that the netlist must match whatever it is: no unknown
+    # value of the RTL is an allowance. The findings are printed, so that a new one shows in the log.
     findings = Path(str(reference) + ".findings")
     if not findings.exists():
         sys.exit(f"eqcheck_job: {findings} is missing")
     unknowns = [line for line in findings.read_text().splitlines()
                 if line.strip() and line.split()[0] in {"x", "undriven", "full_case", "parallel_case"}]
-    reads = [line for line in unknowns if line.split()[1] not in {"Const", "Index"}]
     for line in unknowns:
         print(f"eqcheck_job: reference finding '{line}'")
-    golden_x = "dont_care" if reads else "free"
-    if reads:
-        print(f"eqcheck_job: {len(reads)} signals take x from reads past an end, so an x may match any value")
+    golden_x = "free"
 
     libraries = [line.strip() for line in Path(args.libraries).read_text().splitlines() if line.strip()]
     constants = ", ".join(item.replace("=", ": ") for item in args.constant)
