@@ -52,22 +52,20 @@ module wpk_launch (
   logic         wave_first_q;
   logic         wave_last_q;
 
-  assign wave_valid = wave_valid_q & gate_n;
-  assign wave_data = wave_data_q;
-  assign wave_first = wave_first_q;
-  assign wave_last = wave_last_q;
   assign map_write_request = request_q;
   assign map_write_wave = request_id_q;
   assign map_write_entry = request_entry_q;
 
-  // The wave behind the one being sent is the next to prepare and start
+  // The wave behind the one being sent is the next to prepare and start.
+  // A beat moves on into the port slice whenever its skid register is empty.
+  logic beat_ready;
   logic transfer;
   logic last_transfer;
   logic prepare;
   logic start;
   logic next_beat;
 
-  assign transfer = wave_valid & wave_ready;
+  assign transfer = wave_valid_q & beat_ready;
   assign last_transfer = transfer & (beat_q == 2'd2);
   assign next_beat = transfer & (beat_q != 2'd2);
   assign queue_next_select = sending_q;
@@ -109,8 +107,8 @@ module wpk_launch (
     end
   end
 
-  // Send three beats. The output valid has its own copy of the sending
-  // register, kept off the queue's read selects to meet the port budget.
+  // Send three beats into the port slice. The beat valid has its own copy of
+  // the sending register, kept off the queue's read selects.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sending_q <= 1'b0;
@@ -145,9 +143,6 @@ module wpk_launch (
   logic data_clk;
 
   // Open the gate from registered state alone
-  // The beat advance depends on wave_ready, which arrives 490 ps into the cycle, and the gate's enable
-  // must settle a setup time before a clock edge that runs ahead of the registers. The advance selects
-  // the register's input instead.
   wpk_clock_gate u_data_gate (
     .clk       (clk),
     .enable    (pending_q | sending_q),
@@ -163,15 +158,83 @@ module wpk_launch (
     end
   end
 
-  // Report the wave in flight
-  assign wave_done = last_transfer;
-  assign wave_done_id = sending_id_q;
+  // Port slice with a skid register. wave_ready arrives 490 ps into the cycle at the east edge, so it
+  // reaches only these registers and the wave-done event; the beats behind them advance on the skid
+  // register's state alone.
+  logic         port_transfer;
+  logic         out_free;
+  logic         out_valid_q;
+  logic         out_first_q;
+  logic         out_last_q;
+  logic [5:0]   out_id_q;
+  logic [255:0] out_data_q;
+  logic         skid_valid_q;
+  logic         skid_first_q;
+  logic         skid_last_q;
+  logic [5:0]   skid_id_q;
+  logic [255:0] skid_data_q;
+
+  assign beat_ready = ~skid_valid_q;
+  assign port_transfer = out_valid_q & gate_n & wave_ready;
+  assign out_free = ~out_valid_q | port_transfer;
+  assign wave_valid = out_valid_q & gate_n;
+  assign wave_data = out_data_q;
+  assign wave_first = out_first_q;
+  assign wave_last = out_last_q;
+
+  // Load the port registers from the skid register first, else from the beat
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      out_valid_q <= 1'b0;
+      out_first_q <= 1'b0;
+      out_last_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else if (out_free) begin
+      out_valid_q <= skid_valid_q | transfer;
+      out_first_q <= skid_valid_q ? skid_first_q : wave_first_q;
+      out_last_q <= skid_valid_q ? skid_last_q : wave_last_q;
+      skid_valid_q <= 1'b0;
+    end else if (transfer) begin
+      skid_valid_q <= 1'b1;
+    end
+  end
+
+  logic slice_clk;
+
+  wpk_clock_gate u_slice_gate (
+    .clk       (clk),
+    .enable    (out_valid_q | skid_valid_q | wave_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (slice_clk)
+  );
+
+  always_ff @(posedge slice_clk) begin
+    if (out_free) begin
+      if (skid_valid_q) begin
+        out_id_q <= skid_id_q;
+        out_data_q <= skid_data_q;
+      end else if (transfer) begin
+        out_id_q <= sending_id_q;
+        out_data_q <= wave_data_q;
+      end
+    end
+    if (!out_free && transfer) begin
+      skid_first_q <= wave_first_q;
+      skid_last_q <= wave_last_q;
+      skid_id_q <= sending_id_q;
+      skid_data_q <= wave_data_q;
+    end
+  end
+
+  // Report the wave in flight once its last beat is taken at the port
+  assign wave_done = port_transfer & out_last_q;
+  assign wave_done_id = out_id_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       count_wave <= 1'b0;
     end else begin
-      count_wave <= last_transfer;
+      count_wave <= wave_done;
     end
   end
 
