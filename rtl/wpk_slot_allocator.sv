@@ -297,9 +297,9 @@ module wpk_slot_allocator (
     end
   end
 
-  // Count free slots in two registered steps. Each count is a tree of
-  // ripple adders written as full-adder logic, so that synthesis keeps
-  // every partial sum and the netlist can be matched to the RTL sum by sum.
+  // Count free slots in three registered steps: by group of 16, by quarter and in all. Each count is
+  // a tree of ripple adders written as full-adder logic, so that synthesis keeps every partial sum and
+  // the netlist can be matched to the RTL sum by sum.
   function automatic logic [9:0] ripple_add(input logic [8:0] a, input logic [8:0] b);
     logic       carry;
     logic [9:0] sum;
@@ -312,39 +312,43 @@ module wpk_slot_allocator (
     return sum;
   endfunction
 
-  // Sum 16 values of up to 9 bits pairwise, in four levels
-  function automatic logic [8:0] tree_sum(input logic [8:0] values [16]);
-    logic [8:0] level [16];
+  // Sum four values pairwise
+  function automatic logic [8:0] sum_four(input logic [8:0] a, input logic [8:0] b, input logic [8:0] c,
+                                          input logic [8:0] d);
+    logic [9:0] low;
+    logic [9:0] high;
     logic [9:0] sum;
-    level = values;
-    for (int width = 8; width >= 1; width = width / 2) begin
-      for (int i = 0; i < width; i++) begin
-        sum = ripple_add(level[2*i], level[2*i+1]);
-        level[i] = sum[8:0];
-      end
-    end
-    return level[0];
+    low = ripple_add(a, b);
+    high = ripple_add(c, d);
+    sum = ripple_add(low[8:0], high[8:0]);
+    return sum[8:0];
   endfunction
 
   logic [4:0] group_free [16];
   logic [4:0] group_free_q [16];
+  logic [6:0] quarter_free [4];
+  logic [6:0] quarter_free_q [4];
   logic [8:0] free_total;
 
   always_comb begin
-    logic [8:0] ones [16];
-    logic [8:0] counts [16];
-    logic [8:0] group_sum;
+    logic [8:0] fours [4];
+    logic [8:0] sum;
     for (int g = 0; g < 16; g++) begin
-      for (int i = 0; i < 16; i++) begin
-        ones[i] = {8'd0, ~slot_granted[16*g+i]};
+      for (int f = 0; f < 4; f++) begin
+        fours[f] = sum_four({8'd0, ~slot_granted[16*g+4*f]}, {8'd0, ~slot_granted[16*g+4*f+1]},
+                            {8'd0, ~slot_granted[16*g+4*f+2]}, {8'd0, ~slot_granted[16*g+4*f+3]});
       end
-      group_sum = tree_sum(ones);
-      group_free[g] = group_sum[4:0];
+      sum = sum_four(fours[0], fours[1], fours[2], fours[3]);
+      group_free[g] = sum[4:0];
     end
-    for (int g = 0; g < 16; g++) begin
-      counts[g] = {4'd0, group_free_q[g]};
+    for (int q = 0; q < 4; q++) begin
+      sum = sum_four({4'd0, group_free_q[4*q]}, {4'd0, group_free_q[4*q+1]}, {4'd0, group_free_q[4*q+2]},
+                     {4'd0, group_free_q[4*q+3]});
+      quarter_free[q] = sum[6:0];
     end
-    free_total = tree_sum(counts);
+    sum = sum_four({2'd0, quarter_free_q[0]}, {2'd0, quarter_free_q[1]}, {2'd0, quarter_free_q[2]},
+                   {2'd0, quarter_free_q[3]});
+    free_total = sum;
   end
 
   always_ff @(posedge clk) begin
@@ -352,10 +356,16 @@ module wpk_slot_allocator (
       for (int g = 0; g < 16; g++) begin
         group_free_q[g] <= 5'd16;
       end
+      for (int q = 0; q < 4; q++) begin
+        quarter_free_q[q] <= 7'd64;
+      end
       status_free_slots <= 9'd256;
     end else begin
       for (int g = 0; g < 16; g++) begin
         group_free_q[g] <= group_free[g];
+      end
+      for (int q = 0; q < 4; q++) begin
+        quarter_free_q[q] <= quarter_free[q];
       end
       status_free_slots <= free_total;
     end
