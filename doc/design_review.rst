@@ -211,24 +211,25 @@ route-06. Each was fixed at its cause after RTL freeze.
        free-slot counts, whose netlist adder trees share no partial sum with
        the RTL's chain of increments.
      - moderate
-     - Equivalence gives unknown values no allowance but for reads past an
-       end. Reads that select by comparison, with 0 for a code past the end,
-       made the RTL match fail on 150 launch-queue registers, and kept
-       partial sums in the free-slot counts left them undecided and cost
-       setup (runs record closure-01). The RTL of freeze stands, and the
-       reads and the counts stand in ``signoff/pending``.
-     - bench index check (testbench guide); ``make equivalence``; sign-off
-       ``rtl`` in signoff-03
+     - Every read of those arrays selects by comparison, with 0 past the
+       last entry, and the equivalence job gives unknown values no
+       allowance. The free-slot counts are trees of full adders in three
+       registered steps. The earlier report that reads by comparison failed
+       the RTL match came from running the match against a layout of the
+       old netlist (runs record closure-02).
+     - bench index check (testbench guide); ``make equivalence`` (equiv-07);
+       sign-off ``rtl`` with every compare point proved (rtl-07)
    * - C2
      - The first global route of route-06 overflowed by 1 at the pin edge of
        a view-constant SRAM on the core's south edge, and by 7 after the hold
        repair, since the lower macros' pins could escape only northwards.
      - moderate
      - The view-constant rows stand 4.32 um off the south edge with 14 um pin
-       channels, inside the fixed outline. Their pin edge no longer
-       overflows, but route-07 still overflows by 10 and 5 elsewhere, which
-       stands in ``signoff/pending``.
-     - flow gate on every global route of the route stage; route-07
+       channels, inside the fixed outline, and their pin edge no longer
+       overflows. Two or three single gcell edges stay one track over, most
+       at x = 222.3 um in the densest part of the launch queue, which stands
+       in ``signoff/pending`` (runs record closure-02).
+     - flow gate on every global route of the route stage; exp-slice3
    * - C3
      - The floorplan derived the die height from the cell area, so any
        netlist change moved the frozen outline.
@@ -237,16 +238,19 @@ route-06. Each was fixed at its cause after RTL freeze.
        the plan. Utilization is a check of the project's own script.
      - utilization script; sign-off goal ``die_area_um2``
    * - C4
-     - Setup after the clock tree stage missed by 8.4 ps. The tree clocks the
-       gated launch-data registers about 70 ps before the mean arrival that
-       the ``wave_ready`` budget counts from, and the repair priced area so
-       high against period that it stopped short.
-     - minor
-     - The repair at the clock tree stage prices 1% of period at up to 50%
-       of area (it was 20%). That closed the stage on one netlist, but the
-       RTL of freeze still misses by 18.0 ps there (route-07), which stands
-       in ``signoff/pending``; the routed layout meets setup.
-     - flow gate at the clock tree stage; runs record closure-01
+     - Setup after the clock tree stage missed by 8.4 ps (route-06), 18.0 ps
+       (route-07) and 24.6 ps (exp-sel), always from ``wave_ready``. That
+       input enters 490 ps into the cycle on the east edge and selected the
+       next beat of 256 launch registers, popped the launch queue and
+       advanced the launch state, up to 330 um from the pin. The repair
+       judged each further step not worth its area.
+     - moderate
+     - A port slice of two registers stands between the beats and the pins,
+       so ``wave_ready`` reaches only the slice, the wave-done event and the
+       waves counter. The clock tree stage meets setup (runs record
+       closure-02).
+     - flow gate at the clock tree stage; bench runs ``workload`` and
+       ``mixed`` for the wave port
    * - C5
      - Run records and the top Makefile named tools outside ``tools/``, and
        build folders were named after a role.

@@ -66,7 +66,8 @@ gates, synchronizers and reset synchronizers stand behind wrappers
        coverage and view); every position has its own clock gate
    * - launch
      - copies a closed context into the launch queue, takes a wave ID, writes
-       the wave map and sends the wave east in three beats
+       the wave map and sends the wave east in three beats through a port
+       slice
    * - slot allocator
      - free list of 256 slots, reference counts, end marks, planes-written
        flags and arrival holds; grants slots on ``alloc_``
@@ -182,6 +183,16 @@ therefore holds ``CONTEXTS - CONTEXTS / 6`` waves, rounded up: 9 at the
 delivered ``CONTEXTS`` of 10, and at most 14 at 16. Waves leave in the order in which they closed. The head
 waits for its slot's planes-written flag and for a free wave ID, and takes
 the wave-map write in a cycle in which no read is accepted.
+
+The beats reach the pins through a port slice of two registers, the port
+register and a skid register. ``wave_ready`` arrives 490 ps into the cycle
+at the east edge, so it drives only the slice, the wave-done event and the
+waves counter. The beats behind the slice move on whenever the skid register
+is empty, which is a registered condition, so the launch queue's pop and the
+beat selects never wait for the port. A beat reaches the pins one cycle
+later than it would without the slice, and the port still takes a beat in
+every cycle in which ``wave_ready`` is high. A wave counts as in flight, and
+as launched, when its last beat is taken at the pins.
 
 Setup writes and banks
 ----------------------
@@ -479,3 +490,10 @@ reset bypass, the launch data clock gate and the launch queue's count; see
 the runs records signoff-01 and synth-02). A later change to the RTL needs
 a reason from a report, a review or a failing test, and goes through the
 same review as the plan.
+
+Three changes followed the review of the closure (design review C1 and C4,
+runs record closure-02). The close queue and the packer read their 11-entry
+arrays by comparison, so no index leaves its array. The free-slot counts are
+trees of full adders in three registered steps, so that the RTL match proves
+every compare point. The launch port has the slice described under Launch,
+since the wave_ready paths missed setup after the clock tree.
