@@ -63,8 +63,9 @@ page says, so the extra cycle changes no rule.
      - pass, 6 of 6, every compare point proved, 974 s
 
 Both ran with ``signoff run --only rtl`` on the clone's synthesized netlist
-and the DEF of its own clock tree stage. Equivalence (``make equivalence``,
-``golden_x: free``) proved both netlists: runs equiv-06 and equiv-07.
+and the DEF of its own clock tree stage. Equivalence (``make equivalence``, with
+no allowance for unknown values) proved both netlists: runs equiv-06 and
+equiv-07 (log excerpts in ``tools/logs``).
 
 wave_ready and the launch port slice
 ------------------------------------
@@ -86,7 +87,7 @@ pin in exp-sel (150 um in route-07). The budget counts from the registers'
 mean clock arrival with the late derate, and the capture clock takes the
 early derate, which costs about 40 ps on every input path after the tree.
 The repair at the clock tree stage then judged each further step not worth
-its area (``RSZ-9933``), and the route stage's repair could not recover
+its area, and the route stage's repair could not recover
 the wire either.
 
 A port slice now stands between the beats and the pins: the port register
@@ -129,7 +130,7 @@ edges over capacity at the route stage's first and last global route.
      - 2, 1
      - -3.2, +8.7
    * - exp-vc
-     - exp-sel, placement timed against the tree to come (``-virtual_cts``)
+     - exp-sel, placement timed against the tree to come
      - -137.2, +2.2
      - stopped
      -
