@@ -15,3 +15,6 @@ signoff-02,2026-12-21,64e986e,signoff,26.3,0.0,7.5,7,0,57098
 signoff-03,2026-12-21,8979b48,route,-10.4,-41.6,8.3,1,0,57261
 route-07,2026-12-21,156b9ca,route,6.0,0.0,7.7,5,0,57357
 signoff-04,2026-12-21,156b9ca,signoff,9.4,0.0,7.6,5,0,57357
+exp-sel,2026-12-21,5504713,route,-3.2,-10.4,8.7,1,0,
+exp-slice3,2026-12-22,1ec3622,route,18.2,0.0,8.3,2,0,
+signoff-05,2026-12-21,cc94581,signoff,9.4,0.0,7.6,5,0,57357
