@@ -106,12 +106,15 @@ set segments [list \
   [list "launch" "launch queue to launch register" \
     u_front.u_launch_queue.g_entry*.entry_q {cells u_front.u_launch_queue.g_entry*.entry_q*} \
     u_front.u_launch.wave_data_q {cells u_front.u_launch.wave_data_q*} end once] \
-  [list "launch" "launch register to pins" \
+  [list "launch" "launch register to port slice" \
     u_front.u_launch.wave_* {cells u_front.u_launch.wave_*} \
+    {u_front.u_launch.out_*, skid_*} {cells u_front.u_launch.out_* u_front.u_launch.skid_*} end once] \
+  [list "launch" "port slice to pins" \
+    u_front.u_launch.out_* {cells u_front.u_launch.out_*} \
     wave_* {ports out wave_*} start once] \
-  [list "launch" "ready pin to launch control" \
+  [list "launch" "ready pin to port slice and in-flight set" \
     wave_ready {ports in wave_*} \
-    u_front.u_launch.* {cells u_front.u_launch.*} start once] \
+    {u_front.u_launch.*, u_retire.*} {cells u_front.u_launch.* u_front.u_retire.*} start once] \
   [list "quad" "pins to port registers" \
     {quad0_*, quad1_*} {ports in quad0_* quad1_*} \
     {u_front.u_quad0.*, u_quad1.*} {cells u_front.u_quad0.* u_front.u_quad1.*} start once] \
