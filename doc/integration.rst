@@ -5,11 +5,12 @@ Laon-WPK is hardened once as the flat ASAP7 block ``wpk`` and placed four
 times in the GPU, one copy beside each shader cluster. You receive it as
 one hand-off folder, written by ``make handoff`` from the final database of
 a layout run. The figures on this page were measured on the layout of run
-route-07 and on its hand-off, and the static drop and hold slack by the
-partial sign-off run signoff-04b on route-07. Power and the clock arrival
-at each corner as sign-off measures them still come from signoff-02, the
-sign-off run of the earlier layout route-06. Each table names its run, and
-each will be measured again on the run that signs the block off.
+route-08 (``make signoff`` at commit eb0d1c9) and on its hand-off, unless a
+table names another run. The static drop and the hold slack still come
+from signoff-04b on route-07, and power and the clock arrival at each
+corner as sign-off measures them from signoff-02 on route-06. Each table
+names its run, and each will be measured again on the run that signs the
+block off.
 
 Hand-off folder
 ---------------
@@ -77,7 +78,7 @@ attribute-bank SRAMs fill the north edge, and every signal pin lies in the
 southern 98 um of its edge. Signal pins are on M4 and M6 only, each
 0.084 um (M4) or 0.069 um (M6) deep from the edge.
 
-.. list-table:: Pins by interface (route-07), pin centres
+.. list-table:: Pins by interface (route-08), pin centres
    :header-rows: 1
 
    * - interface
@@ -90,60 +91,61 @@ southern 98 um of its edge. Signal pins are on M4 and M6 only, each
      - ``quad0_*``, ``quad1_*``
      - west
      - 132
-     - 81, 51
-     - 9.9 to 66.5
+     - 79, 53
+     - 37.0 to 57.0
    * - slot grant
      - ``alloc_*``
      - west
      - 10
      - 7, 3
-     - 44.2 to 53.9
+     - 40.9 to 46.2
    * - primitive setup
      - ``setup_*``
      - west
      - 398
-     - 237, 161
-     - 62.7 to 94.1
+     - 233, 165
+     - 63.6 to 95.0
    * - configuration
      - ``apb_*`` with ``apb_clk`` and ``apb_rst_n``
      - west
      - 85
-     - 50, 35
-     - 28.9 to 97.4
+     - 45, 40
+     - 27.7 to 97.4
    * - core clock and reset
      - ``clk``, ``rst_n``
      - west
      - 2
-     - 2, 0
-     - 50.1 (``rst_n``), 91.8 (``clk``)
+     - 1, 1
+     - 46.2 (``rst_n``), 91.8 (``clk``)
    * - test
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - west
      - 34
-     - 18, 16
+     - 19, 15
      - 1.2 to 97.2
    * - wave launch
      - ``wave_*``
      - east
      - 260
-     - 157, 103
-     - 3.3 to 95.7
+     - 142, 118
+     - 2.7 to 95.6
    * - read request and return
      - ``rdreq_*``, ``rdret_*``
      - east
      - 551
-     - 315, 236
-     - 43.8 to 97.4
+     - 321, 230
+     - 39.6 to 97.4
    * - retire
      - ``retire_*``
      - east
      - 8
-     - 4, 4
-     - 51.3 to 60.1
+     - 5, 3
+     - 55.5 to 62.5
 
-The west edge holds 661 pins and the east edge 819, 871 of them on M4 and
-609 on M6. ``clk`` enters at mid-height. The ports, their widths and
-formats are those of the Laon-WPK interface page. Note that the scan
+The west edge holds 661 pins and the east edge 819, 852 of them on M4 and
+628 on M6 (table printed by ``scripts/pin_table.py`` from the hand-off
+LEF). ``clk`` enters at mid-height. The ports, their widths and formats are
+those of the Laon-WPK interface page. Note that the scan
 outputs sit on the west edge with the scan inputs.
 
 Placing the copies
@@ -198,7 +200,7 @@ inside the block. The supply pins are the M9 straps, which run the height
 of the block from ``y`` = 1.071 um to 182.529 um. Your grid connects to a
 copy only through these M9 shapes.
 
-.. list-table:: Supply pins on M9 (route-07), centres from the copy's west edge
+.. list-table:: Supply pins on M9 (route-08), centres from the copy's west edge
    :header-rows: 1
 
    * - net
@@ -311,7 +313,7 @@ them.
      - 14.5
      - 174.9
 
-.. list-table:: Spread of ``clk`` at the registers, latest arrival (route-07)
+.. list-table:: Spread of ``clk`` at the registers, latest arrival (route-08)
    :header-rows: 1
 
    * - corner
@@ -319,19 +321,19 @@ them.
      - skew (ps)
      - SRAM clock pins from the register mean (ps)
    * - slow
-     - 374.1 to 429.9
-     - 55.8
-     - -16.3 to +17.6
+     - 390.0 to 438.6
+     - 48.6
+     - -17.1 to +0.4
    * - fast
-     - 259.8 to 303.4
-     - 43.6
-     - -14.9 to +3.5
+     - 268.9 to 306.0
+     - 37.1
+     - -17.5 to -0.5
 
 Every ready and valid output comes from a register, gated by the reset of
 its domain. Most inputs go straight to a register, but a few reach far more
 logic, and two reach an SRAM directly.
 
-.. list-table:: Registers at the ports (route-07)
+.. list-table:: Registers at the ports (route-08)
    :header-rows: 1
    :widths: 30 70
 
@@ -353,9 +355,11 @@ logic, and two reach an SRAM directly.
    * - ``apb_*``
      - the APB slave's registers, ``apb_pready`` gated by the APB reset
    * - ``wave_*`` out
-     - the launch registers, ``wave_valid`` gated by the core reset
+     - the port register of the launch's port slice, ``wave_valid`` gated by
+       the core reset
    * - ``wave_ready``
-     - 359 registers of the launch, the launch queue and the retire set
+     - the port slice (its port and skid registers, 530 bits by the bus plan),
+       the 64 registers of the in-flight set and the waves event
    * - ``rdreq_*``
      - the request registers of the read path, and the wave-map SRAM's
        address (``rdreq_wave``) and chip enable (``rdreq_valid``)
@@ -368,8 +372,8 @@ logic, and two reach an SRAM directly.
 The gated ready and valid outputs reach their pins later than the others,
 since the reset gate crosses the die from the west edge. At the slow corner
 the latest of ``rdret_valid``, ``wave_valid`` and ``alloc_valid`` leave
-their pins 657.3, 652.3 and 667.8 ps after the ``clk`` edge at the pin
-(route-07 hand-off, on-chip variation included).
+their pins 663.9, 666.8 and 772.3 ps after the ``clk`` edge at the pin
+(route-08 hand-off, on-chip variation included).
 
 Timing at the top level
 -----------------------
@@ -397,7 +401,7 @@ The hand-off's own check holds each model to the flat block. It times the
 final netlist with the hand-off's SPEF and functional constraints in the
 open timer, and compares six ports at both corners.
 
-.. list-table:: Liberty views against the flat block (route-07 hand-off)
+.. list-table:: Liberty views against the flat block (route-08 hand-off)
    :header-rows: 1
 
    * - corner
@@ -406,18 +410,18 @@ open timer, and compares six ports at both corners.
      - where
    * - slow
      - 24 of 24
-     - 4.4
+     - 5.4
      - hold of ``rdreq_valid``, the model the more cautious
    * - fast
      - 24 of 24
-     - 2.4
-     - setup of ``setup_valid``, the model the more cautious
+     - 3.0
+     - hold of ``rdreq_valid``, the model the more cautious
 
 The check loads each output with 10 fF plus the capacitance that the model
-gives the output pin itself (4.35 fF on ``alloc_valid``, 3.75 fF on
-``rdret_valid`` and 0.55 fF on ``wave_valid``), as your timer will. A top
-level that loads the slow model with 10 fF and derates it by 5% times
-``alloc_valid`` at 667.3 ps, against 667.8 ps in the flat block.
+gives the output pin itself (3.35 fF on ``alloc_valid``, 0.23 fF on
+``rdret_valid`` and 0.30 fF on ``wave_valid`` in the slow view), as your
+timer will. A top level that loads the slow model with 10 fF and derates it
+by 5% times ``alloc_valid`` at 770.1 ps, against 772.3 ps in the flat block.
 
 Leave at least 10 ps of hold slack at every port of a copy when you time
 with the Liberty views, beyond your own hold uncertainty. That is the
@@ -507,7 +511,7 @@ Every register but those of the two reset synchronizers is a scan flop.
 Both clocks shift at 100 MHz, and each scan port has a budget of 3,000 ps in
 the shift mode. Each chain holds the registers of one clock only.
 
-.. list-table:: Scan chains (route-07)
+.. list-table:: Scan chains (route-08)
    :header-rows: 1
 
    * - chains
@@ -516,11 +520,11 @@ the shift mode. Each chain holds the registers of one clock only.
      - output against input
    * - 0 to 13
      - ``clk``
-     - 2,043
-     - inverted
+     - 2,080
+     - true
    * - 14
      - ``clk``
-     - 2,031
+     - 2,071
      - inverted
    * - 15
      - ``apb_clk``
