@@ -192,7 +192,9 @@ Closure review
 --------------
 
 These findings came from a reading of the repository at the layout of
-route-06. Each was fixed at its cause after RTL freeze.
+route-06. Each fix went in after RTL freeze, and the runs records
+closure-01 and closure-02 give the experiments behind them. C2 is fixed
+only in part.
 
 .. list-table::
    :header-rows: 1
