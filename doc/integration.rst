@@ -6,11 +6,11 @@ times in the GPU, one copy beside each shader cluster. You receive it as
 one hand-off folder, written by ``make handoff`` from the final database of
 a layout run. The figures on this page were measured on the layout of run
 route-08 (``make signoff`` at commit eb0d1c9) and on its hand-off, unless a
-table names another run. The static drop and the hold slack still come
-from signoff-04b on route-07, and power and the clock arrival at each
-corner as sign-off measures them from signoff-02 on route-06. Each table
-names its run, and each will be measured again on the run that signs the
-block off.
+table names another run. The static drop and the hold slack come from the
+sign-off run signoff-06 on route-08, which was stopped before its end.
+Power and the clock arrival at each corner as sign-off measures them still
+come from signoff-02 on route-06. Each table names its run, and each will
+be measured again on the run that signs the block off.
 
 Hand-off folder
 ---------------
@@ -228,7 +228,7 @@ Of the 3% static drop allowed per rail, the block takes at most 1.5% from
 its M9 pins to its cells, and leaves 1.5% to your grid from the bumps to
 those pins. At the typical corner (0.70 V) your share is 10.5 mV.
 
-.. list-table:: Static drop inside the block (signoff-04b on route-07, typical corner, workload activity)
+.. list-table:: Static drop inside the block (signoff-06 on route-08, typical corner, workload activity)
    :header-rows: 1
 
    * - rail
@@ -236,7 +236,7 @@ those pins. At the typical corner (0.70 V) your share is 10.5 mV.
      - block's share
      - left to the top level
    * - ``VDD``
-     - 1.06% (7.43 mV)
+     - 1.06% (7.42 mV)
      - 1.5%
      - 1.5%
    * - ``VSS``
@@ -246,7 +246,7 @@ those pins. At the typical corner (0.70 V) your share is 10.5 mV.
 
 The drop was computed with ideal supplies at every M9 pin shape. The worst
 point lies at the wave-map SRAM near the east edge, at (485.5, 60.0) um
-(signoff-04b). A copy draws 175.0 mW at the typical corner with the workload's activity
+(signoff-06). A copy draws 175.0 mW at the typical corner with the workload's activity
 (signoff-02), or about 250 mA at 0.70 V, and four copies about 1.0 A.
 
 The SRAM macros are the kit's stand-in memories, whose power is not known.
@@ -426,8 +426,8 @@ by 5% times ``alloc_valid`` at 770.1 ps, against 772.3 ps in the flat block.
 Leave at least 10 ps of hold slack at every port of a copy when you time
 with the Liberty views, beyond your own hold uncertainty. That is the
 check's tolerance, and it bounds how far a model may differ from the block.
-Inside the block the least hold slack is 7.6 ps at the fast corner
-(signoff-04b on route-07).
+Inside the block the least hold slack is 8.1 ps at the fast corner
+(signoff-06 on route-08).
 
 Resets
 ------

@@ -19,3 +19,4 @@ exp-sel,2026-12-21,5504713,route,-3.2,-10.4,8.7,1,0,
 exp-slice3,2026-12-22,1ec3622,route,18.2,0.0,8.3,2,0,
 signoff-05,2026-12-21,cc94581,signoff,9.4,0.0,7.6,5,0,57357
 route-08,2026-12-22,eb0d1c9,route,18.2,0.0,8.3,2,0,57303
+signoff-06,2026-12-22,eb0d1c9,signoff,20.3,0.0,8.1,2,0,57303
