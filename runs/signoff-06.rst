@@ -103,24 +103,32 @@ block's share of 1.5%. The timing reports give these worst slacks (ps):
      - +494.1
      - +8.1
 
+Constraints and clocks
+----------------------
+
+The two single-threaded constraint audits of the slow corner ended after
+2 h 33 min, and the four checks that wait for them passed::
+
+    PASS  exceptions   3 of 3 items passed, 9369 s
+    PASS  constrained  19 of 19 items passed, 9371 s
+            note: timed by set_max_delay alone, with no port budget: apb_rst_n, rst_n
+    PASS  clocks       16 of 16 items passed, 9371 s
+    PASS  sdc          21 of 21 items passed, 9373 s
+
+The clocks check holds the registers on port paths within its window of
+the mean arrival, so the port slice's registers sit where the port budgets
+expect them.
+
 Not ended
 ---------
 
-The two single-threaded constraint audits of the slow corner, which the
-exceptions, constrained, clocks and sdc checks wait for, had reached 982
-and more of their 1,471 ports after 2 h 14 min, and the routing check
-waits behind them; in signoff-02 the last check ended after 3 hours. The
-run was stopped after about 2 h 35 min, so that the session's work could
-land, and the routing, clocks, sdc, constrained, exceptions, goals, faults,
-record and levels checks did not end. There is no verdict, and
+The run was stopped at about 9,380 s, so that the session's work could
+land, while the routing check had started its tiles. The routing, goals,
+faults, record and levels checks did not end, there is no verdict, and
 ``runs/signoff.csv`` was not written; it still holds signoff-02's figures.
+In signoff-02 the routing check ended last, at 10,777 s.
 
-Two checks were started on their own beside the whole run. A routing check
-(``--only routing``) lost one tile's router to the kernel for memory
-(``openroad exited with -9``), which is no result on the layout. A clocks
-check (``--only clocks``) is described below if it ended.
-
-The constraints themselves passed the exceptions, constrained and sdc
-checks of an early run on route-08's placement (early-08, with ideal
-clocks), and the same constraints passed all four checks on route-07 in
-signoff-05.
+A routing check started on its own beside the whole run (``--only
+routing``) lost one tile's router to the kernel for memory (``openroad
+exited with -9``), which is no result on the layout. A clocks check started
+on its own the same way was stopped unfinished with the whole run.
