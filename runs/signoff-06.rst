@@ -122,8 +122,8 @@ expect them.
 Not ended
 ---------
 
-The run was stopped at about 9,380 s, so that the session's work could
-land, while the routing check had started its tiles. The routing, goals,
+The run was stopped by hand at about 9,380 s, for want of time, while the
+routing check had started its tiles. The routing, goals,
 faults, record and levels checks did not end, there is no verdict, and
 ``runs/signoff.csv`` was not written; it still holds signoff-02's figures.
 In signoff-02 the routing check ended last, at 10,777 s.
