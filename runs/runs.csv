@@ -20,3 +20,10 @@ exp-slice3,2026-12-22,1ec3622,route,18.2,0.0,8.3,2,0,
 signoff-05,2026-12-21,cc94581,signoff,9.4,0.0,7.6,5,0,57357
 route-08,2026-12-22,eb0d1c9,route,18.2,0.0,8.3,2,0,57303
 signoff-06,2026-12-22,eb0d1c9,signoff,20.3,0.0,8.1,2,0,57303
+exp-clone,2026-12-22,67282cd,route,15.0,0.0,7.0,7,0,
+exp-clk57,2026-12-22,67282cd,route,31.4,0.0,7.6,2,0,
+exp-rd90,2026-12-22,67282cd,route,4.4,0.0,8.2,3,0,
+exp-rd80,2026-12-22,67282cd,route,21.2,0.0,9.2,0,0,
+exp-rd90-clone,2026-12-22,67282cd,route,3.3,0.0,8.7,1,0,
+exp-rd85-clone,2026-12-22,67282cd,route,9.8,0.0,7.5,1,0,
+exp-rd90s-clone,2026-12-22,67282cd,route,21.4,0.0,7.5,1,0,
