@@ -183,12 +183,19 @@ of 11,895 of their chains drives a scan input. Shift paths between flops
 on different leaf clock nets need them, since the hold check counts the
 skew and the derated clock paths after the leaves part. A script ordered
 each chain again after the tree was built, with the flops of one leaf net
-next to each other (chains kept their flops). It took the links between
+next to each other (chains kept their flops), on route-08's placement
+(exp-scan) and on exp-rd90-clone's (exp-scan-clone). It took the links between
 leaves from 20,613 to 6,305 and the hold buffers of the clock tree stage
 from 11,095 to 5,431, but the links grew from 74,400 um to 184,200 um of
 wire, the global route overflowed at 14 and 19 edges (140 with clock gate
 copies), and the share above what detailed routing can fill rose to 7.3%.
-The runs were stopped in detailed routing.
+The runs were stopped in detailed routing. A second version
+(exp-scan-nn), on exp-rd90's placement, walked each leaf group by nearest
+neighbour from the last flop placed: 6,563 links between leaves, 142,500 um
+of links, 6,044 hold buffers at the clock tree stage and 5,687 more at the
+route stage, a first overflow of 4 and 2.4% of the die above what detailed
+routing can fill (0.9% in exp-rd90 with the chains as placed). It was
+stopped after its first global route.
 
 Decision
 --------
@@ -203,11 +210,9 @@ and this cause, and sign-off goes on from route-08. The layout for the
 release is route-08 unless a later fix reaches 0 at both global routes and
 passes a whole sign-off.
 
-What could still be tried: routability-driven placement at 0.9 with the
-chains ordered by leaf and each leaf group walked by nearest neighbour,
-which would keep the chain wire near its present length; and a proof of
-the clock gate copies, with which exp-rd90-clone kept +19.1 ps at the
-clock tree stage.
+What could still be tried: a proof of the clock gate copies, with which
+exp-rd90-clone kept +19.1 ps at the clock tree stage, and chains whose
+membership, not only order, follows the leaf clock nets.
 
 Not checked
 -----------
