@@ -193,8 +193,8 @@ Closure review
 
 These findings came from a reading of the repository at the layout of
 route-06. Each fix went in after RTL freeze, and the runs records
-closure-01 and closure-02 give the experiments behind them. C2 is fixed
-only in part.
+closure-01, closure-02 and closure-03 give the experiments behind them. C2
+is fixed only in part.
 
 .. list-table::
    :header-rows: 1
@@ -228,10 +228,14 @@ only in part.
      - moderate
      - The view-constant rows stand 4.32 um off the south edge with 14 um pin
        channels, inside the fixed outline, and their pin edge no longer
-       overflows. Two or three single gcell edges stay one track over, most
-       at x = 222.3 um in the densest part of the launch queue, which stands
-       in ``signoff/pending`` (runs record closure-02).
-     - flow gate on every global route of the route stage; exp-slice3
+       overflows. Two or three single gcell edges stay one track over the
+       adjusted capacity with free tracks left, most at x = 222.3 um in the
+       densest part of the launch queue, where gated clock roots pass. Nine
+       kinds of fix left one to five edges in every run (runs records
+       closure-02 and closure-03); the item stands in ``signoff/pending``
+       with route-08's figure.
+     - flow gate on every global route of the route stage; route-08,
+       closure-03
    * - C3
      - The floorplan derived the die height from the cell area, so any
        netlist change moved the frozen outline.

@@ -178,8 +178,8 @@ there, so moving the cells under it does not lower its demand.
 Scan chains ordered by leaf clock net
 -------------------------------------
 
-Of route-08's 87,328 cells, 24,034 are hold buffers, and the last buffer
-of 11,895 of their chains drives a scan input. Shift paths between flops
+Of route-08's 87,328 cells, 24,034 are hold buffers, and 11,895 of them are
+the last buffer before a scan input. Shift paths between flops
 on different leaf clock nets need them, since the hold check counts the
 skew and the derated clock paths after the leaves part. A script ordered
 each chain again after the tree was built, with the flops of one leaf net
@@ -195,7 +195,8 @@ neighbour from the last flop placed: 6,563 links between leaves, 142,500 um
 of links, 6,044 hold buffers at the clock tree stage and 5,687 more at the
 route stage, a first overflow of 4 and 2.4% of the die above what detailed
 routing can fill (0.9% in exp-rd90 with the chains as placed). It was
-stopped after its first global route.
+stopped after its first global route. Neither script was taken into the
+flow.
 
 Decision
 --------
