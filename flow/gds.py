@@ -57,7 +57,11 @@ def main():
     if missing:
         print(f"gds: {len(missing)} cells without layout, first {missing[:5]}")
         return 1
-    merged.write(arguments.out)
+    # Write no time stamps, so that a rebuild writes the same bytes
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    merged.write(arguments.out, save)
     print(f"gds: wrote {arguments.out} with {merged.cells()} cells")
     return 0
 
