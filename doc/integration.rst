@@ -5,12 +5,10 @@ Laon-WPK is hardened once as the flat ASAP7 block ``wpk`` and placed four
 times in the GPU, one copy beside each shader cluster. You receive it as
 one hand-off folder, written by ``make handoff`` from the final database of
 a layout run. The figures on this page were measured on the layout of run
-route-08 (``make signoff`` at commit eb0d1c9) and on its hand-off, unless a
-table names another run. The static drop and the hold slack come from the
-sign-off run signoff-06 on route-08, which was stopped before its end.
-Power and the clock arrival at each corner as sign-off measures them still
-come from signoff-02 on route-06. Each table names its run, and each will
-be measured again on the run that signs the block off.
+route-08 and on its hand-off, unless a table names another run. The
+sign-off run signoff-08 (``make signoff`` at commit 586f224, SIGNOFF PASS)
+built the same layout again from a clean clone, and the static drop, hold
+slack, power and clock arrival come from it.
 
 Hand-off folder
 ---------------
@@ -228,7 +226,7 @@ Of the 3% static drop allowed per rail, the block takes at most 1.5% from
 its M9 pins to its cells, and leaves 1.5% to your grid from the bumps to
 those pins. At the typical corner (0.70 V) your share is 10.5 mV.
 
-.. list-table:: Static drop inside the block (signoff-06 on route-08, typical corner, workload activity)
+.. list-table:: Static drop inside the block (signoff-08 on route-08, typical corner, workload activity)
    :header-rows: 1
 
    * - rail
@@ -246,8 +244,8 @@ those pins. At the typical corner (0.70 V) your share is 10.5 mV.
 
 The drop was computed with ideal supplies at every M9 pin shape. The worst
 point lies at the wave-map SRAM near the east edge, at (485.5, 60.0) um
-(signoff-06). A copy draws 175.0 mW at the typical corner with the workload's activity
-(signoff-02), or about 250 mA at 0.70 V, and four copies about 1.0 A.
+(signoff-08). A copy draws 174.2 mW at the typical corner with the workload's activity
+(signoff-08), or about 250 mA at 0.70 V, and four copies about 1.0 A.
 
 The SRAM macros are the kit's stand-in memories, whose power is not known.
 The grid and the drop were sized with the estimates below, each macro
@@ -277,7 +275,7 @@ counted as active.
      -
      - 42.7
 
-Of the 175.0 mW, sign-off counts 146.7 mW in the macros (signoff-02), since
+Of the 174.2 mW, sign-off counts 146.7 mW in the macros (signoff-08), since
 it adds what the stand-ins' Liberty states to these estimates. Replace the
 estimates with the supplier's figures when the real memories
 are chosen, and check the drop again.
@@ -293,7 +291,7 @@ from the ``clk`` or ``apb_clk`` pin. Balance your tree so that a copy's
 registers see the edge at the same time as the registers that talk to
 them.
 
-.. list-table:: Clock arrival at the registers (signoff-02)
+.. list-table:: Clock arrival at the registers (signoff-08)
    :header-rows: 1
 
    * - corner
@@ -301,17 +299,17 @@ them.
      - port registers, largest distance from the mean (ps)
      - ``apb_clk`` mean (ps)
    * - SS
-     - 407.7
-     - 22.0
-     - 244.4
+     - 401.6
+     - 19.0
+     - 232.2
    * - TT
-     - 329.5
-     - 16.8
-     - 198.6
+     - 321.7
+     - 18.4
+     - 184.2
    * - FF
-     - 288.6
-     - 14.5
-     - 174.9
+     - 279.6
+     - 18.2
+     - 159.6
 
 .. list-table:: Spread of ``clk`` at the registers, latest arrival (route-08)
    :header-rows: 1
@@ -427,7 +425,7 @@ Leave at least 10 ps of hold slack at every port of a copy when you time
 with the Liberty views, beyond your own hold uncertainty. That is the
 check's tolerance, and it bounds how far a model may differ from the block.
 Inside the block the least hold slack is 8.1 ps at the fast corner
-(signoff-06 on route-08).
+(signoff-08 on route-08).
 
 Resets
 ------

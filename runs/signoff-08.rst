@@ -86,3 +86,54 @@ An earlier run, signoff-07, at commit 67282cd (the same RTL, scripts and
 layout), was cut off with its machine after 25 checks had passed, while the
 constraint audits and the routing check ran. It left no verdict and no
 figures.
+
+The constraint audits and the routing check ended later, and the run
+closed with the verdict::
+
+    PASS  exceptions   3 of 3 items passed, 8755 s
+    PASS  clocks       16 of 16 items passed, 8757 s
+    PASS  constrained  19 of 19 items passed, 8757 s
+    PASS  sdc          21 of 21 items passed, 8760 s
+    PASS  routing      6 of 6 items passed, 9830 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wpk: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: own checks failed: none; the command exited with 0
+
+The routing check notes that nets with a non-default rule were held to the
+LEF's spacing, not to that rule's. ``runs/signoff.csv`` holds the run's
+figures: setup slack +20.3 ps, hold slack +8.1 ps, 174.2 mW, 87,295
+synthesized cells, 1.84 m of wire, 135,094 timed endpoints.
+
+.. list-table:: Worst slack (ps) per mode and corner
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - SS
+     - +20.3
+     - +19.3
+   * - func
+     - TT
+     - +122.5
+     - +13.3
+   * - func
+     - FF
+     - +177.9
+     - +8.1
+   * - shift
+     - SS
+     - +156.3
+     - +19.3
+   * - shift
+     - FF
+     - +494.1
+     - +8.1
+
+The mean ``clk`` arrival at the registers is 401.6, 321.7 and 279.6 ps at
+SS, TT and FF, and the port registers lie within 19.0 ps of it. The
+project's own target of no global route overflow is not met (3 and 2 gcell
+edges, ``signoff/pending``); the command does not judge it.
