@@ -4,6 +4,7 @@ BUS_PLAN_DIR ?= $(BUILD)/busplan
 BUS_PLAN_SOURCE ?= $(BUILD)/wpk/layout
 BUS_PLAN_DB ?= $(BUS_PLAN_DIR)/5_route.odb
 BUS_PLAN_SPEF ?= $(BUS_PLAN_DIR)/5_route.spef
+BUS_PLAN_DEF ?= $(BUS_PLAN_DIR)/5_route.def
 BUS_PLAN_TABLE ?= $(BUS_PLAN_DIR)/bus_plan.tsv
 BUS_PLAN_THREADS ?= 2
 BUS_PLAN_PAGE ?= doc/bus_plan.rst
@@ -27,6 +28,6 @@ bus-plan:
 	  if [ $$status -ne 0 ] || ! grep -q '^bus plan: wrote' $(BUS_PLAN_DIR)/bus_plan.log; then \
 	    echo "bus plan: FAILED, see $(BUS_PLAN_DIR)/bus_plan.log"; exit 1; fi
 	python3 scripts/bus_plan_rst.py --table $(BUS_PLAN_TABLE) --run '$(BUS_PLAN_RUN)' --commit '$(BUS_PLAN_COMMIT)' \
-	  --runs runs/runs.csv --out $(BUS_PLAN_PAGE)
+	  --runs runs/runs.csv --def $(BUS_PLAN_DEF) --out $(BUS_PLAN_PAGE)
 
 .PHONY: bus-plan-copy bus-plan

@@ -29,6 +29,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="name of the layout run, for example route-06")
     parser.add_argument("--commit", help="commit at which the layout run was built; default: the checked-out one")
+    parser.add_argument("--layout-def", type=Path, help="the routed DEF of the layout that the views come from")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("files", nargs="+", type=Path)
     arguments = parser.parse_args()
@@ -42,16 +43,35 @@ def main():
         return 1
     print(f"manifest: run {arguments.run}, commit {revision}")
 
-    # The bus plan names the routed run it was measured on, which must be this one
+    # The bus plan names the checksum of the routed DEF it was measured on, which must be this layout's
     failed = 0
+    layout_digest = None
+    if arguments.layout_def:
+        if arguments.layout_def.is_file():
+            layout_digest = sha256(arguments.layout_def)
+            print(f"manifest: routed DEF {arguments.layout_def}, SHA-256 {layout_digest}")
+        else:
+            print(f"manifest: FAILED, no routed DEF {arguments.layout_def}")
+            failed += 1
     for path in arguments.files:
         if path.name != "bus_plan.rst" or not path.exists():
             continue
-        found = re.search(r"from run (\S+?),", path.read_text())
-        if not found or found.group(1) != arguments.run:
-            named = found.group(1) if found else "no run"
-            print(f"manifest: FAILED, {path} was measured on {named}, not {arguments.run}; run make bus-plan first")
+        text = path.read_text()
+        found = re.search(r"^\.\. routed DEF sha256 ([0-9a-f]{64})$", text, re.MULTILINE)
+        named = re.search(r"from run (\S+?),", text)
+        if not arguments.layout_def:
+            print(f"manifest: FAILED, {path} can't be held to the layout; give the routed DEF with --layout-def")
             failed += 1
+        elif not found:
+            print(f"manifest: FAILED, {path} names no routed DEF checksum; run make bus-plan first")
+            failed += 1
+        elif found.group(1) != layout_digest:
+            print(f"manifest: FAILED, {path} was measured on another layout (routed DEF {found.group(1)[:16]}, "
+                  f"not {(layout_digest or 'unread')[:16]}); run make bus-plan first")
+            failed += 1
+        else:
+            print(f"manifest: {path.name} was measured on this layout (run {named.group(1) if named else 'unnamed'}, "
+                  f"same routed DEF)")
 
     # One row a file
     rows = []
