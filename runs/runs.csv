@@ -29,3 +29,4 @@ exp-rd85-clone,2026-12-22,67282cd,route,9.8,0.0,7.5,1,0,
 exp-rd90s-clone,2026-12-22,67282cd,route,21.4,0.0,7.5,1,0,
 signoff-08,2026-12-22,586f224,signoff,20.3,0.0,8.1,2,0,57303
 signoff-09,2026-12-22,bc8bdfd,signoff,20.3,0.0,8.1,2,0,57303
+release-1.0,2026-12-22,85ee2c3,signoff,20.3,0.0,8.1,2,0,57303
