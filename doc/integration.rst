@@ -4,11 +4,13 @@ Laon-WPK integration
 Laon-WPK is hardened once as the flat ASAP7 block ``wpk`` and placed four
 times in the GPU, one copy beside each shader cluster. You receive it as
 one hand-off folder, written by ``make handoff`` from the final database of
-a layout run. The figures on this page were measured on the layout of run
-route-08 and on its hand-off, unless a table names another run. The
-sign-off run signoff-08 (``make signoff`` at commit 586f224, SIGNOFF PASS)
-built the same layout again from a clean clone, and the static drop, hold
-slack, power and clock arrival come from it.
+a layout run. This page describes release 1.0 (commit 85ee2c3). Its run,
+release-1.0, built the layout of route-08 again from a clean clone with the
+same final DEF, passed sign-off with the release bars, and wrote the
+hand-off. The static drop, hold slack, power and clock arrival come from
+release-1.0's sign-off, and the view figures from its hand-off; tables
+that name route-08 were measured on that run's database, which is the same
+layout.
 
 Hand-off folder
 ---------------
@@ -226,7 +228,7 @@ Of the 3% static drop allowed per rail, the block takes at most 1.5% from
 its M9 pins to its cells, and leaves 1.5% to your grid from the bumps to
 those pins. At the typical corner (0.70 V) your share is 10.5 mV.
 
-.. list-table:: Static drop inside the block (signoff-08 on route-08, typical corner, workload activity)
+.. list-table:: Static drop inside the block (release-1.0, typical corner, workload activity)
    :header-rows: 1
 
    * - rail
@@ -244,8 +246,9 @@ those pins. At the typical corner (0.70 V) your share is 10.5 mV.
 
 The drop was computed with ideal supplies at every M9 pin shape. The worst
 point lies at the wave-map SRAM near the east edge, at (485.5, 60.0) um
-(signoff-08). A copy draws 174.2 mW at the typical corner with the workload's activity
-(signoff-08), or about 250 mA at 0.70 V, and four copies about 1.0 A.
+(release-1.0). A copy draws 174.2 mW at the typical corner with the
+workload's activity (release-1.0), or about 250 mA at 0.70 V, and four
+copies about 1.0 A.
 
 The SRAM macros are the kit's stand-in memories, whose power is not known.
 The grid and the drop were sized with the estimates below, each macro
@@ -275,7 +278,7 @@ counted as active.
      -
      - 42.7
 
-Of the 174.2 mW, sign-off counts 146.7 mW in the macros (signoff-08), since
+Of the 174.2 mW, sign-off counts 146.7 mW in the macros (release-1.0), since
 it adds what the stand-ins' Liberty states to these estimates. Replace the
 estimates with the supplier's figures when the real memories
 are chosen, and check the drop again.
@@ -291,7 +294,7 @@ from the ``clk`` or ``apb_clk`` pin. Balance your tree so that a copy's
 registers see the edge at the same time as the registers that talk to
 them.
 
-.. list-table:: Clock arrival at the registers (signoff-08)
+.. list-table:: Clock arrival at the registers (release-1.0)
    :header-rows: 1
 
    * - corner
@@ -371,7 +374,7 @@ The gated ready and valid outputs reach their pins later than the others,
 since the reset gate crosses the die from the west edge. At the slow corner
 the latest of ``rdret_valid``, ``wave_valid`` and ``alloc_valid`` leave
 their pins 663.9, 666.8 and 772.3 ps after the ``clk`` edge at the pin
-(route-08 hand-off, on-chip variation included).
+(release-1.0 hand-off, on-chip variation included).
 
 Timing at the top level
 -----------------------
@@ -399,7 +402,7 @@ The hand-off's own check holds each model to the flat block. It times the
 final netlist with the hand-off's SPEF and functional constraints in the
 open timer, and compares six ports at both corners.
 
-.. list-table:: Liberty views against the flat block (route-08 hand-off)
+.. list-table:: Liberty views against the flat block (release-1.0 hand-off)
    :header-rows: 1
 
    * - corner
@@ -425,7 +428,7 @@ Leave at least 10 ps of hold slack at every port of a copy when you time
 with the Liberty views, beyond your own hold uncertainty. That is the
 check's tolerance, and it bounds how far a model may differ from the block.
 Inside the block the least hold slack is 8.1 ps at the fast corner
-(signoff-08 on route-08).
+(release-1.0).
 
 Resets
 ------
