@@ -270,3 +270,30 @@ is fixed only in part.
      - Each step that passes is listed as it ends, and the last line prints
        that list.
      - ``make ci``
+
+Release review
+--------------
+
+This finding came from the first run with the release bars, signoff-09.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The hand-off manifest held the bus plan page to the name of the run
+       it was measured on. A release run builds the signed-off layout again
+       under a new name, so no committed page could name it, and the
+       hand-off of signoff-09 failed at the manifest with every view check
+       passed.
+     - moderate
+     - The bus plan page records the SHA-256 of the routed DEF it was
+       measured on, and the manifest compares it with the hand-off layout's
+       routed DEF. It fails on a page without the checksum, on another
+       layout and without a DEF.
+     - scripts guide (Hand-off); ``make handoff`` of release-1.0
