@@ -42,3 +42,4 @@ exp-rd-s7,2026-12-22,655881c,route,5.4,0.0,8.0,0,0,
 exp-rd-s3,2026-12-22,655881c,route,0.9,0.0,9.1,0,0,
 signoff-10,2026-12-23,655881c,signoff,25.2,0.0,7.2,0,0,58313
 release-1.1,2026-12-23,6bd4f61,signoff,,,,0,,58313
+release-1.1,2026-12-23,0ec3854,signoff,25.2,0.0,7.2,0,0,58313
