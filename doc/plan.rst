@@ -282,8 +282,16 @@ core running. An APB access that waits on a core in reset ends with
 Every register except those in the reset synchronizers is a scan flop
 (``SDFHx*``). Flops are swapped after the floorplan and stitched by location
 after the first placement into sixteen chains: fifteen in ``clk`` and one in
-``apb_clk``. No chain ends on a synchronizer's first stage. Clock gates are
-``ICGx*`` cells with their test enable on ``scan_en``.
+``apb_clk``. Once the clock tree is built, the flops of ``clk`` are chained
+again in the tree's own order, depth first, and cut into fifteen chains of
+equal length. The flops below one net two levels above their clock pins
+follow each other by place, so that a shift runs between clock paths that
+part at most two levels above the registers and needs no hold delay. A
+shift between branches that part higher needs one or two delay cells,
+because the derates act on both clock paths below the parting, and with
+the chains in place order two thirds of the links were such shifts
+(runs record closure-05). No chain ends on a synchronizer's first stage.
+Clock gates are ``ICGx*`` cells with their test enable on ``scan_en``.
 
 .. list-table:: Scan chains of route-05
    :header-rows: 1

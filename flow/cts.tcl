@@ -3,6 +3,7 @@
 set previous_stage 3_place
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $layout_dir/reports
@@ -165,6 +166,10 @@ spread_clock_gates $block $gate_slot
 # Build the tree below the trunk and behind the clock gates, balanced as one
 clock_tree_synthesis -buf_list $tree_cells -root_buf $trunk_cell -max_skew $tree_max_skew -max_slew $tree_max_slew
 
+# Order the core clock's chains along the tree, so that each shift stays between close branches
+file copy -force $layout_dir/3_place_chains.txt $layout_dir/scan_chains.txt
+scan_order_by_tree $layout_dir/scan_chains.txt $scan_tree_levels
+
 # Give the APB clock a buffer if the builder left its registers on the port
 set apb_net [[$block findBTerm apb_clk] getNet]
 set apb_direct 0
@@ -183,6 +188,9 @@ set ::clock_tree_built 1
 read_sdc -mode func $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Repair slew and load on the chains' new links, some of which now cross the block
+repair_design
 clock_reports $reports/cts_clock_before_repair.rpt
 puts "cts: before repair"
 corner_slacks cts_tree $reports
@@ -194,6 +202,7 @@ repair_hold cts -placement
 detailed_placement
 set violations [placement_violations $reports/cts_violations.rpt]
 puts "cts: placement violations $violations"
+puts "cts: hold buffers [hold_buffer_count]"
 
 # Save the tree
 write_db $layout_dir/4_cts.odb

@@ -20,6 +20,7 @@ clock_reports $reports/final_clock.rpt
 report_design_area
 report_cell_usage -verbose > $reports/final_cells.rpt
 corner_slacks final $reports
+puts "final: hold buffers [hold_buffer_count]"
 
 # Fail on a port that no buffer stands at
 set unbuffered [unbuffered_ports]

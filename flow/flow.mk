@@ -36,18 +36,19 @@ check-floorplan:
 .PHONY: cts route finish gds
 PYTHON_EXE ?= python3
 CTS_HOOK ?=
+HOLD_HOOK ?=
 
 cts: $(LAYOUT)/4_cts.odb
 route: $(LAYOUT)/5_route.odb
 finish: $(LAYOUT)/6_final.gds doc/images/wpk_routed.png
 gds: $(LAYOUT)/6_final.gds
 
-$(LAYOUT)/4_cts.odb: flow/cts.tcl flow/report.tcl $(LAYOUT)/3_place.odb $(CTS_HOOK)
-	WPK_CTS_HOOK=$(CTS_HOOK) $(PNR) -exit flow/cts.tcl > $(LAYOUT)/4_cts.log 2>&1 || (tail -20 $(LAYOUT)/4_cts.log; exit 1)
+$(LAYOUT)/4_cts.odb: flow/cts.tcl flow/scan.tcl flow/report.tcl $(LAYOUT)/3_place.odb $(CTS_HOOK) $(HOLD_HOOK)
+	WPK_CTS_HOOK=$(CTS_HOOK) WPK_HOLD_HOOK=$(HOLD_HOOK) $(PNR) -exit flow/cts.tcl > $(LAYOUT)/4_cts.log 2>&1 || (tail -20 $(LAYOUT)/4_cts.log; exit 1)
 	@grep -E '^cts: (setup|hold|placement)' $(LAYOUT)/4_cts.log
 
-$(LAYOUT)/5_route.odb: flow/route.tcl flow/report.tcl $(LAYOUT)/4_cts.odb
-	$(PNR) -exit flow/route.tcl > $(LAYOUT)/5_route.log 2>&1 || (tail -20 $(LAYOUT)/5_route.log; exit 1)
+$(LAYOUT)/5_route.odb: flow/route.tcl flow/report.tcl $(LAYOUT)/4_cts.odb $(HOLD_HOOK)
+	WPK_HOLD_HOOK=$(HOLD_HOOK) $(PNR) -exit flow/route.tcl > $(LAYOUT)/5_route.log 2>&1 || (tail -20 $(LAYOUT)/5_route.log; exit 1)
 	@grep -E '^route: (setup|hold|router|unrouted|antenna|(first |incremental )?global)' $(LAYOUT)/5_route.log
 
 $(LAYOUT)/6_final.def: flow/finish.tcl flow/report.tcl $(LAYOUT)/5_route.odb

@@ -9,7 +9,7 @@ file mkdir $reports
 
 # Place once for wire length, to order the chains
 global_placement -density $place_density
-scan_stitch $layout_dir/scan_chains.txt
+scan_stitch $layout_dir/3_place_chains.txt
 
 # Place again for timing, with the chains in. Make room where the global routes' demand is high, up to
 # the share of capacity that the routability target names: the clock tree and hold repair still to come

@@ -160,3 +160,14 @@ proc buffer_bare_ports {} {
   }
   puts "ports: $count bare ports buffered"
 }
+
+# Count the buffers that hold repair has inserted, by the name that it gives them
+proc hold_buffer_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}

@@ -196,3 +196,279 @@ proc scan_stitch {chain_file} {
   }
   close $out
 }
+
+# Net one level up the clock tree: the clock input of the cell that drives this net
+proc scan_tree_parent {net} {
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    foreach pin {A CLK} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [$input getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Centre of the flops below a net of the tree, with their count
+proc scan_tree_centre {net} {
+  upvar 1 units units children children centres centres
+  if {[dict exists $centres $net]} {
+    return [dict get $centres $net]
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  if {[dict exists $units $net]} {
+    foreach flop [dict get $units $net] {
+      lassign $flop inst x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {[dict exists $children $net]} {
+    foreach child [dict get $children $net] {
+      lassign [scan_tree_centre $child] x y n
+      set sum_x [expr {$sum_x + $x * $n}]
+      set sum_y [expr {$sum_y + $y * $n}]
+      incr count $n
+    }
+  }
+  set centre [list [expr {$sum_x / max(1, $count)}] [expr {$sum_y / max(1, $count)}] $count]
+  dict set centres $net $centre
+  return $centre
+}
+
+# Walk the tree depth first: a unit's own flops by nearest neighbour, then its branches, nearest first
+proc scan_tree_walk {net} {
+  upvar 1 units units children children centres centres order order here here
+  if {[dict exists $units $net]} {
+    set left [dict get $units $net]
+    while {[llength $left]} {
+      lassign $here hx hy
+      set best 0
+      set best_distance Inf
+      set index 0
+      foreach flop $left {
+        lassign $flop inst x y
+        set distance [expr {abs($x - $hx) + abs($y - $hy)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set flop [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend order [lindex $flop 0]
+      set here [lrange $flop 1 2]
+    }
+  }
+  if {![dict exists $children $net]} {
+    return
+  }
+  set branches [dict get $children $net]
+  while {[llength $branches]} {
+    lassign $here hx hy
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach branch $branches {
+      lassign [scan_tree_centre $branch] x y
+      set distance [expr {abs($x - $hx) + abs($y - $hy)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set branch [lindex $branches $best]
+    set branches [lreplace $branches $best $best]
+    scan_tree_walk $branch
+  }
+}
+
+# Order the core clock's chains again once its tree is built. A shift between flops whose clocks part
+# high in the tree needs hold delay, since the derates act on both clock paths below the parting: in
+# route-10 links that parted four to seven levels up took one to two delay cells each, and links that
+# parted within two levels of the registers almost none (runs record closure-05). The flops are taken in
+# the tree's own order, depth first, those below one net the given number of levels up by place alone,
+# and cut into chains of equal length.
+proc scan_order_by_tree {chain_file levels} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # Read the chains as stitched
+  set chains {}
+  set stream [open $chain_file]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^chain (\d+) (\S+) (\d+)} $line -> index domain length]} {
+      lappend chains [list $index $domain {}]
+    } elseif {[string trim $line] ne ""} {
+      set entry [lindex $chains end]
+      lset chains end 2 [concat [lindex $entry 2] [list [string trim $line]]]
+    }
+  }
+  close $stream
+
+  # Find each chain's input net and the pin that takes its output
+  set heads [dict create]
+  set tails [dict create]
+  set flops {}
+  foreach entry $chains {
+    lassign $entry index domain members
+    if {$domain ne "clk"} {
+      continue
+    }
+    set first [$block findInst [lindex $members 0]]
+    dict set heads $index [[$first findITerm SI] getNet]
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set net [$port getNet]
+    set tail $port
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set tail [[$term getInst] findITerm A]
+      }
+    }
+    dict set tails $index $tail
+    foreach name $members {
+      set inst [$block findInst $name]
+      lassign [$inst getLocation] x y
+      lappend flops [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+
+  # Group the flops under the net the given levels above their clock pins, and map the tree above
+  set units [dict create]
+  set children [dict create]
+  set root ""
+  foreach flop $flops {
+    set net [[[lindex $flop 0] findITerm CLK] getNet]
+    set path [list $net]
+    for {set step 0} {$step < 64} {incr step} {
+      set up [scan_tree_parent [lindex $path end]]
+      if {$up eq ""} {
+        break
+      }
+      lappend path $up
+    }
+    set unit [lindex $path [expr {min($levels, [llength $path] - 1)}]]
+    dict lappend units $unit $flop
+    set below ""
+    foreach net [lrange $path [lsearch -exact $path $unit] end] {
+      if {$below ne "" && !([dict exists $children $net] && $below in [dict get $children $net])} {
+        dict lappend children $net $below
+      }
+      set below $net
+    }
+    set top [lindex $path end]
+    if {$root ne "" && $top ne $root} {
+      error "scan: clk flops hang on two roots, [$root getName] and [$top getName]"
+    }
+    set root $top
+  }
+
+  # Walk the tree from the west end of the trunk
+  set centres [dict create]
+  set order {}
+  set here [list 0.0 [expr {[[$block getDieArea] yMax] / 2.0 / $dbu}]]
+  scan_tree_walk $root
+  if {[llength $order] != [llength $flops]} {
+    error "scan: the tree walk met [llength $order] of [llength $flops] clk flops"
+  }
+
+  # Cut the walk into chains and stitch them
+  set count [dict size $heads]
+  set size [expr {int(ceil([llength $order] / double($count)))}]
+  set stitched [dict create]
+  set freed {}
+  set links 0
+  set start 0
+  set wire 0.0
+  foreach index [lsort -integer [dict keys $heads]] {
+    set members [lrange $order $start [expr {$start + $size - 1}]]
+    incr start $size
+
+    # Keep a synchronizer's first stage off the end of the chain
+    for {set last [expr {[llength $members] - 1}]} {$last > 0} {incr last -1} {
+      if {![string match $::scan_first_stage [[lindex $members $last] getName]]} {
+        break
+      }
+    }
+    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
+
+    set net [dict get $heads $index]
+    set previous ""
+    foreach inst $members {
+      set pin [$inst findITerm SI]
+      if {[$pin getNet] ne "NULL" && [$pin getNet] ne $net} {
+        lappend freed [[$pin getNet] getName]
+      }
+      $pin disconnect
+      $pin connect $net
+      set output [$inst findITerm QN]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        $output connect $net
+      }
+      if {$previous ne ""} {
+        lassign [$previous getLocation] x1 y1
+        lassign [$inst getLocation] x2 y2
+        set wire [expr {$wire + (abs($x2 - $x1) + abs($y2 - $y1)) / double($dbu)}]
+        incr links
+      }
+      set previous $inst
+    }
+    set tail [dict get $tails $index]
+    if {[$tail getNet] ne "NULL" && [$tail getNet] ne $net} {
+      lappend freed [[$tail getNet] getName]
+    }
+    $tail disconnect
+    $tail connect $net
+    dict set stitched $index $members
+  }
+
+  # Take out the buffers that drove scan inputs alone and now drive nothing
+  set removed 0
+  while {[llength $freed]} {
+    set net [$block findNet [lindex $freed 0]]
+    set freed [lrange $freed 1 end]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set input [$inst findITerm A]
+    if {![string match BUF* [[$inst getMaster] getName]] || $input eq "NULL"} {
+      continue
+    }
+    set above [$input getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$above ne "NULL"} {
+      lappend freed [$above getName]
+    }
+  }
+
+  # Write the chains again, the core clock's in their new order
+  set out [open $chain_file w]
+  foreach entry $chains {
+    lassign $entry index domain members
+    if {[dict exists $stitched $index]} {
+      set members [lmap inst [dict get $stitched $index] {$inst getName}]
+    }
+    puts $out "chain $index $domain [llength $members]"
+    foreach name $members {
+      puts $out "  $name"
+    }
+  }
+  close $out
+  puts [format "scan: %d clk flops ordered along the clock tree into %d chains, %d links, %.0f um, %d buffers taken out" \
+    [llength $order] $count $links $wire $removed]
+}

@@ -92,6 +92,8 @@ set scan_apb_chains 1
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_excluded {*u_core_reset* *u_apb_reset*}
 set scan_first_stage {*sync*meta*}
+# Flops below one net this many levels above their clock pins are chained by place alone
+set scan_tree_levels 2
 
 # Taps
 set tap_distance 25

@@ -35,6 +35,12 @@ if {[info exists previous_stage]} {
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 }
 
+# Take the router's own hold repair options, if the make include names them
+set hold_repair_options {}
+if {[info exists ::env(WPK_HOLD_HOOK)] && $::env(WPK_HOLD_HOOK) ne ""} {
+  source $::env(WPK_HOLD_HOOK)
+}
+
 # Repair hold in the functional and shift modes at both corners.
 # The shift constraints time the scan ports, which the functional ones cut. The SRAM clock pins take
 # more hold uncertainty meanwhile, since their inputs read a few ps shorter once the routes are extracted.
@@ -61,7 +67,7 @@ proc repair_hold {stage args} {
   }
   set_clock_uncertainty -hold $::macro_hold_uncertainty $macro_clocks
   unset_dont_use [get_lib_cells $::hold_cells]
-  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent {*}$::hold_repair_options
   unset_clock_uncertainty -hold $macro_clocks
 
   foreach scene {shift_slow shift_fast} {

@@ -4,7 +4,7 @@ set flow_dir [file join [file dirname [info script]] .. flow]
 source [file join $flow_dir settings.tcl]
 set floorplan_def [expr {[info exists ::env(CHECK_FLOORPLAN_DEF)] ? $::env(CHECK_FLOORPLAN_DEF) : "$layout_dir/2_pdn.def"}]
 set placed_def [expr {[info exists ::env(CHECK_PLACED_DEF)] ? $::env(CHECK_PLACED_DEF) : "$layout_dir/3_place.def"}]
-set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$layout_dir/scan_chains.txt"}]
+set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "$layout_dir/3_place_chains.txt"}]
 set passed 0
 set failed 0
 

@@ -5,7 +5,7 @@ DFT_DIR ?= $(BUILD)/dft
 CHECK_TIMEOUT ?= 900
 
 # Scan shift through every chain
-SCAN_SHIFT_NETLIST ?= $(BUILD)/wpk/layout/3_place.v
+SCAN_SHIFT_NETLIST ?= $(BUILD)/wpk/layout/6_final.v
 SCAN_SHIFT_CHAINS ?= $(BUILD)/wpk/layout/scan_chains.txt
 SCAN_SHIFT_DIR ?= $(DFT_DIR)/scan_shift
 
