@@ -61,11 +61,13 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_hold route_eco
 
-# Take out the hold cells of earlier repairs on paths that miss setup, where the extracted wires leave
-# their hold slack to spare. Hold repair on the estimates padded some port paths by 50 ps more than they need.
+# Take out the hold cells of earlier repairs on paths within 30 ps of setup, where the extracted wires leave
+# their hold slack to spare. Hold repair on the estimates padded some port paths by 50 ps more than they need;
+# the paths from rdreq_valid to the request registers' enables then ended 14 ps better (runs record closure-05).
 set unpad_hold_margin 10
+set unpad_setup_margin 30
 set candidates {}
-foreach path_end [find_timing_paths -path_delay max -corner $slow_corner -slack_max $setup_margin -group_path_count 100 \
+foreach path_end [find_timing_paths -path_delay max -corner $slow_corner -slack_max $unpad_setup_margin -group_path_count 100 \
   -endpoint_path_count 1] {
   foreach pin [[$path_end path] pins] {
     if {![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {

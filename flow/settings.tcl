@@ -145,7 +145,9 @@ set gate_slot 5.4
 set hold_margin 5
 # The pin value replaces the constraints' 8 ps, so this is 8 ps more at the SRAM inputs
 set macro_hold_uncertainty 16
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Only the two smaller delay cells. One HB4xp67 took 106 ps of a port path into the wave-map SRAM at the
+# slow corner, and without the two larger cells the route stage ended 3.1 ps better (runs record closure-05).
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 set hold_buffer_percent 30
 
 # Routing
