@@ -39,6 +39,23 @@ model = ["sim/macros/fakeram7_64x28.v"]
 figure = "ir_drop_pct"
 max = 1.5
 
+# The project's own bounds on the clock tree and hold repair, against route-10 (runs record signoff-10)
+[[goal]]
+figure = "cell_area_um2"
+max = 21220
+
+[[goal]]
+figure = "power_mw"
+max = 175.7
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0252
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
