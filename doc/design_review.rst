@@ -6,7 +6,8 @@ work and the plan alone, worked concrete cases through it (R1 to R8).
 A second reading of the plan and the requirements brought four more cases,
 the two protocol models brought four findings of their own, and a reading
 of the repository after the first complete sign-off runs brought six more
-(C1 to C6). The table gives each failing case, its severity, the fix and the bench run or model
+(C1 to C6), and a reading of route-10's hold buffers, clock tree and
+port paths four more (H1 to H4). The table gives each failing case, its severity, the fix and the bench run or model
 that covers it. Runs are those of the testbench guide (``+test=NAME``), and
 models those of the model guide.
 
@@ -298,3 +299,63 @@ This finding came from the first run with the release bars, signoff-09.
        routed DEF. It fails on a page without the checksum, on another
        layout and without a DEF.
      - scripts guide (Hand-off); ``make handoff`` of release-1.0
+
+Clock tree and hold review
+--------------------------
+
+These findings came from a reading of route-10's final netlist, clock
+arrivals and worst paths (runs record closure-05).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - 27,097 of route-10's 35,128 hold buffers stood before scan inputs.
+       The chains were stitched by place before the tree, and two thirds of
+       the links joined flops whose clock paths part four to seven levels
+       above the registers, most of them behind different clock gates;
+       the derates on both paths below the parting needed one or two delay
+       cells per link.
+     - moderate
+     - After the tree, the chains of ``clk`` follow it depth first, with
+       the flops below each net two levels up ordered by place. 24 scan
+       inputs keep hold buffers; the links' wire doubles (148,345 um).
+     - closure-05 (exp-chain, exp-both, route-11); signoff-11
+   * - H2
+     - After detailed routing the router's hold repair padded 11,181 ends
+       that already met the flow's margin, against crosstalk that sign-off
+       does not time.
+     - minor
+     - The hold hook pads only the ends that miss the margin. Sign-off's
+       hold then keeps about 3 ps of the 5 ps margin.
+     - closure-05 (exp-pad, exp-both); signoff-11
+   * - H3
+     - The worst setup paths were input ports padded for hold: the
+       wave-map SRAM's 50 ps hold time, 16 ps of uncertainty, the margin
+       and the derates over the whole tree, against a budget with a
+       minimum delay of 0 from the register mean, took up to 200 ps at SS
+       (seven cells, one ``HB4xp67`` alone 106 ps). The enable of the
+       request registers shared the SRAM's enable padding.
+     - moderate
+     - Hold repair uses ``HB1xp67`` and ``HB2xp67`` only, and the route
+       stage takes hold cells off paths within 30 ps of setup. Loading the
+       request fields without an enable removes the shared padding in the
+       RTL, but three placements of that netlist overflowed; it is not
+       taken. An earlier clock at the wave-map SRAM left hold failing.
+     - closure-05 (exp-hb, route-11, exp-fields, exp-map-clock); signoff-11
+   * - H4
+     - The register skew is 42.1 ps at SS against the tree's own aim of
+       30 ps. The builder meets its estimate (23 ps), the routed wires add
+       about 17 ps, the gated branches arrive 12 ps after the free ones on
+       average, and the tree balanced at SS is looser at FF.
+     - minor
+     - None taken. A tighter skew limit changed nothing, a higher slew aim
+       lengthened the tree, and the router's evening of the routed tree
+       made it worse and was taken back. The target stays open.
+     - closure-05 (exp-skew, exp-slew, exp-even); clock report

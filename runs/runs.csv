@@ -43,3 +43,18 @@ exp-rd-s3,2026-12-22,655881c,route,0.9,0.0,9.1,0,0,
 signoff-10,2026-12-23,655881c,signoff,25.2,0.0,7.2,0,0,58313
 release-1.1,2026-12-23,6bd4f61,signoff,,,,0,,58313
 release-1.1,2026-12-23,0ec3854,signoff,25.2,0.0,7.2,0,0,58313
+exp-pad,2026-12-23,1a83934,route,14.8,0.0,5.1,0,0,
+exp-chain,2026-12-23,1a83934,route,27.0,0.0,7.4,0,0,
+exp-both,2026-12-23,1a83934,route,18.2,0.0,5.3,0,0,
+exp-skew,2026-12-23,1a83934,route,18.2,0.0,5.3,0,0,
+exp-slew,2026-12-23,1a83934,route,8.6,0.0,6.0,2,0,
+exp-fields,2026-12-23,1a83934,route,9.5,0.0,5.4,4,0,
+exp-map-clock,2026-12-23,1a83934,route,19.4,0.0,5.4,2,0,
+exp-margin,2026-12-23,1a83934,route,0.1,0.0,6.3,1,0,
+exp-fields-30,2026-12-23,1a83934,route,6.6,0.0,5.6,5,0,
+exp-hb,2026-12-23,c1a38de,route,21.3,0.0,5.2,0,0,
+exp-fields-hb,2026-12-23,c1a38de,route,10.1,0.0,5.2,7,0,
+exp-route-margin,2026-12-23,c1a38de,route,14.7,0.0,6.0,2,0,
+route-11,2026-12-23,c1a38de,route,35.7,0.0,5.2,0,0,
+signoff-11,2026-12-23,587889c,signoff,37.9,0.0,4.8,0,0,56722
+exp-recover,2026-12-23,587889c,route,35.7,0.0,5.2,2,0,
