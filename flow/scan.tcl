@@ -244,25 +244,31 @@ proc scan_tree_centre {net} {
   return $centre
 }
 
+# Index of the point nearest to here, the first of equals
+proc scan_nearest {points here} {
+  lassign $here hx hy
+  set best 0
+  set best_distance Inf
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set distance [expr {abs($x - $hx) + abs($y - $hy)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
 # Walk the tree depth first: a unit's own flops by nearest neighbour, then its branches, nearest first
 proc scan_tree_walk {net} {
   upvar 1 units units children children centres centres order order here here
   if {[dict exists $units $net]} {
     set left [dict get $units $net]
     while {[llength $left]} {
-      lassign $here hx hy
-      set best 0
-      set best_distance Inf
-      set index 0
-      foreach flop $left {
-        lassign $flop inst x y
-        set distance [expr {abs($x - $hx) + abs($y - $hy)}]
-        if {$distance < $best_distance} {
-          set best $index
-          set best_distance $distance
-        }
-        incr index
-      }
+      set best [scan_nearest [lmap flop $left {lrange $flop 1 2}] $here]
       set flop [lindex $left $best]
       set left [lreplace $left $best $best]
       lappend order [lindex $flop 0]
@@ -274,19 +280,7 @@ proc scan_tree_walk {net} {
   }
   set branches [dict get $children $net]
   while {[llength $branches]} {
-    lassign $here hx hy
-    set best 0
-    set best_distance Inf
-    set index 0
-    foreach branch $branches {
-      lassign [scan_tree_centre $branch] x y
-      set distance [expr {abs($x - $hx) + abs($y - $hy)}]
-      if {$distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-      incr index
-    }
+    set best [scan_nearest [lmap branch $branches {lrange [scan_tree_centre $branch] 0 1}] $here]
     set branch [lindex $branches $best]
     set branches [lreplace $branches $best $best]
     scan_tree_walk $branch
