@@ -280,9 +280,11 @@ buffers are placed: the wire grew by 5.6%, the chains' links by
 cells (14.7% against 12.1%). exp-recover added the router's power recovery
 on all paths with slack to the route stage of route-11, before its last
 setup repair: it changed no cell, while the nets it touched, routed again,
-overflowed at two edges of the incremental global route. Shorter links
-(grouping three levels up, 122,700 um in the model, about 2,000 more hold
-cells) and a swap of Vt by slack were not tried.
+overflowed at two edges of the incremental global route. exp-chain-3
+grouped the chains three levels up, for shorter links: 128,731 um and
+6,531 hold buffers, but the route stage's first global route overflowed at
+one edge (setup +21.8 ps), and its power was not measured. A swap of Vt by
+slack was not tried.
 
 The worst setup and hold paths of ``clk`` at the route stage of route-11,
 at both corners, are cut from the flow's reports into

@@ -58,3 +58,4 @@ exp-route-margin,2026-12-23,c1a38de,route,14.7,0.0,6.0,2,0,
 route-11,2026-12-23,c1a38de,route,35.7,0.0,5.2,0,0,
 signoff-11,2026-12-23,587889c,signoff,37.9,0.0,4.8,0,0,56722
 exp-recover,2026-12-23,587889c,route,35.7,0.0,5.2,2,0,
+exp-chain-3,2026-12-23,b4ef422,route,21.8,0.0,5.3,1,0,
