@@ -266,7 +266,10 @@ the west and east edges. Three attempts at the target of 30 ps failed:
      - its first round left the skew at 64.9 ps by its own measure (54.8
        before) and was taken back; the tree stayed as it was
 
-The register skew target stays open at 41.5 ps: the tree builder already
+route-11, with the same tree, reads 48.5 ps at SS and 45.1 ps at FF in
+the clock report of signoff-11 (latest register 470.6 ps); the difference
+from exp-both was not traced. The register skew target stays open, at
+41.5 ps at best: the tree builder already
 meets its own estimate, and the gap lies between that estimate and the
 routed wires, and between the gated and free branches.
 
