@@ -69,6 +69,8 @@ ci:
 	@$(call CI_DONE,gate-cts)
 	python3 scripts/flow_gate.py --stage route --log $(BUILD)/wpk/layout/5_route.log
 	@$(call CI_DONE,gate-route)
+	python3 scripts/flow_gate.py --stage power --log $(BUILD)/wpk/layout/5_2_power.log
+	@$(call CI_DONE,gate-power)
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/wpk/layout/6_final.v EQUIVALENCE_DIR=$(BUILD)/wpk/equivalence_final
 	@$(call CI_DONE,equivalence)
 	@echo "ci: $$(wc -l < $(CI_OUT)/passed.txt) steps passed: $$(tr '\n' ' ' < $(CI_OUT)/passed.txt)"

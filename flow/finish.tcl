@@ -1,7 +1,7 @@
 # Final views
 
 set ::clock_tree_built 1
-set previous_stage 5_route
+set previous_stage 5_2_power
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 set_propagated_clock [all_clocks]

@@ -51,7 +51,11 @@ $(LAYOUT)/5_route.odb: flow/route.tcl flow/report.tcl $(LAYOUT)/4_cts.odb $(HOLD
 	WPK_HOLD_HOOK=$(HOLD_HOOK) $(PNR) -exit flow/route.tcl > $(LAYOUT)/5_route.log 2>&1 || (tail -20 $(LAYOUT)/5_route.log; exit 1)
 	@grep -E '^route: (setup|hold|router|unrouted|antenna|(first |incremental )?global)' $(LAYOUT)/5_route.log
 
-$(LAYOUT)/6_final.def: flow/finish.tcl flow/report.tcl $(LAYOUT)/5_route.odb
+$(LAYOUT)/5_2_power.odb: flow/power.tcl flow/report.tcl $(LAYOUT)/5_route.odb
+	$(PNR) -exit flow/power.tcl > $(LAYOUT)/5_2_power.log 2>&1 || (tail -20 $(LAYOUT)/5_2_power.log; exit 1)
+	@grep -E '^power: (before|after|[0-9]+ cells)' $(LAYOUT)/5_2_power.log
+
+$(LAYOUT)/6_final.def: flow/finish.tcl flow/report.tcl $(LAYOUT)/5_2_power.odb
 	$(PNR) -exit flow/finish.tcl > $(LAYOUT)/6_final.log 2>&1 || (tail -20 $(LAYOUT)/6_final.log; exit 1)
 	@grep -E '^final: (setup|hold)' $(LAYOUT)/6_final.log
 

@@ -162,6 +162,13 @@ foreach vt $vt_tags {
   }
 }
 
+# Power recovery: threshold steps, the setup floor in ps that no swapped cell may take a path below, the
+# extra slack a cell needs to be tried, and the cells swapped before timing is read again
+set vt_swap_steps {SL L L R}
+set vt_swap_setup_floor 35
+set vt_swap_guard 5
+set vt_swap_batch 1000
+
 # Picture
 set image_pixels 3000
 

@@ -41,10 +41,9 @@ if {[info exists ::env(WPK_HOLD_HOOK)] && $::env(WPK_HOLD_HOOK) ne ""} {
   source $::env(WPK_HOLD_HOOK)
 }
 
-# Repair hold in the functional and shift modes at both corners.
-# The shift constraints time the scan ports, which the functional ones cut. The SRAM clock pins take
-# more hold uncertainty meanwhile, since their inputs read a few ps shorter once the routes are extracted.
-proc repair_hold {stage args} {
+# Read the shift mode beside the functional one, at both corners. The shift constraints time the scan
+# ports, which the functional ones cut.
+proc read_shift_mode {} {
   if {![info exists ::shift_mode_read]} {
     read_sdc -mode shift $::shift_sdc_file
     foreach {corner code} $::corners {
@@ -55,6 +54,12 @@ proc repair_hold {stage args} {
     set_mode func
     set ::shift_mode_read 1
   }
+}
+
+# Repair hold in the functional and shift modes at both corners. The SRAM clock pins take more hold
+# uncertainty meanwhile, since their inputs read a few ps shorter once the routes are extracted.
+proc repair_hold {stage args} {
+  read_shift_mode
   if {[llength $args]} {
     estimate_parasitics {*}$args
   }

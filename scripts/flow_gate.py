@@ -25,6 +25,7 @@ STAGE_FIGURES = {
     "place": ["setup", "hold", "overflow", "placement"],
     "cts": ["setup", "hold", "placement"],
     "route": ["setup", "hold", "overflow", "router_drc", "unrouted"],
+    "power": ["setup", "hold"],
 }
 
 
