@@ -2,9 +2,9 @@
 
 BUS_PLAN_DIR ?= $(BUILD)/busplan
 BUS_PLAN_SOURCE ?= $(BUILD)/wpk/layout
-BUS_PLAN_DB ?= $(BUS_PLAN_DIR)/5_route.odb
-BUS_PLAN_SPEF ?= $(BUS_PLAN_DIR)/5_route.spef
-BUS_PLAN_DEF ?= $(BUS_PLAN_DIR)/5_route.def
+BUS_PLAN_DB ?= $(BUS_PLAN_DIR)/6_final.odb
+BUS_PLAN_SPEF ?= $(BUS_PLAN_DIR)/6_final.spef
+BUS_PLAN_DEF ?= $(BUS_PLAN_DIR)/6_final.def
 BUS_PLAN_TABLE ?= $(BUS_PLAN_DIR)/bus_plan.tsv
 BUS_PLAN_THREADS ?= 2
 BUS_PLAN_PAGE ?= doc/bus_plan.rst
@@ -13,10 +13,10 @@ BUS_PLAN_PAGE ?= doc/bus_plan.rst
 BUS_PLAN_RUN ?= $(shell awk -F, '$$4 == "route" {run = $$1} END {print run}' runs/runs.csv)
 BUS_PLAN_COMMIT ?= $(shell awk -F, -v run='$(BUS_PLAN_RUN)' '$$1 == run {commit = $$3} END {print commit}' runs/runs.csv)
 
-# Copy the routed layout, so that a layout run in progress cannot change it under the script
+# Copy the final layout, so that a layout run in progress cannot change it under the script
 bus-plan-copy:
 	mkdir -p $(BUS_PLAN_DIR)
-	cp -p $(BUS_PLAN_SOURCE)/5_route.odb $(BUS_PLAN_SOURCE)/5_route.def $(BUS_PLAN_SOURCE)/5_route.spef $(BUS_PLAN_DIR)/
+	cp -p $(BUS_PLAN_SOURCE)/6_final.odb $(BUS_PLAN_SOURCE)/6_final.def $(BUS_PLAN_SOURCE)/6_final.spef $(BUS_PLAN_DIR)/
 
 bus-plan:
 	@test -n '$(BUS_PLAN_RUN)' -a -n '$(BUS_PLAN_COMMIT)' || \

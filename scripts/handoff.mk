@@ -125,4 +125,4 @@ $(HANDOFF_CORNERS:%=handoff-check-liberty-%): handoff-check-liberty-%: $(HANDOFF
 # Sizes, checksums, run and commit of every view, written once the checks have passed
 $(HANDOFF_DIR)/manifest.csv: handoff-run handoff-views handoff-checks scripts/manifest.py
 	python3 scripts/manifest.py --run '$(RUN)' $(if $(COMMIT),--commit '$(COMMIT)') \
-	  --layout-def $(HANDOFF_LAYOUT)/5_route.def --out $@ $(HANDOFF_FILES)
+	  --layout-def $(HANDOFF_LAYOUT)/6_final.def --out $@ $(HANDOFF_FILES)
