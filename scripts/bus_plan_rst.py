@@ -22,13 +22,13 @@ row between them. Each bus is cut into segments at its pipeline stations,
 and every segment must close within one cycle of 892 ps at the slow corner,
 less the port budget where it meets the pins.
 
-The tables below are measured on the routed layout of run ``{run}``
+The tables below are measured on the final layout of run ``{run}``
 (commit ``{commit}``) with its extracted wires, the slow-corner libraries
-and the functional constraints. The routed DEF that the figures come from
+and the functional constraints. The final DEF that the figures come from
 has the SHA-256 checksum ``{digest}``, by which the hand-off knows the
 layout that this page describes.{unrecorded} You regenerate this page with ``make
 bus-plan``, which runs ``scripts/bus_plan.tcl`` in the router and then
-``scripts/bus_plan_rst.py``. Copy the routed database, its DEF and SPEF
+``scripts/bus_plan_rst.py``. Copy the final database, its DEF and SPEF
 into the bus plan folder first (``make bus-plan-copy``), so that a layout
 run in progress cannot change them under the script.
 """
