@@ -6,7 +6,7 @@ SIGNOFF_CONFIG ?= signoff/wpk.toml
 THREADS ?= 8
 PYTHON_EXE ?= python3
 
-.PHONY: all bench model synth equivalence floorplan place cts route finish views handoff signoff checks ci clean
+.PHONY: all bench model synth equivalence floorplan place cts route power finish views handoff signoff checks ci clean
 all: finish
 
 include tools/tools.mk

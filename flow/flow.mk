@@ -33,13 +33,14 @@ check-floorplan:
 	grep -E '^check|passed|Error' $(LAYOUT)/check_floorplan.log; exit $$status
 
 # Clock tree, routing and final views
-.PHONY: cts route finish gds
+.PHONY: cts route power finish gds
 PYTHON_EXE ?= python3
 CTS_HOOK ?=
 HOLD_HOOK ?=
 
 cts: $(LAYOUT)/4_cts.odb
 route: $(LAYOUT)/5_route.odb
+power: $(LAYOUT)/5_2_power.odb
 finish: $(LAYOUT)/6_final.gds doc/images/wpk_routed.png
 gds: $(LAYOUT)/6_final.gds
 
