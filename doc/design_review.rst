@@ -304,7 +304,8 @@ Clock tree and hold review
 --------------------------
 
 These findings came from a reading of route-10's final netlist, clock
-arrivals and worst paths (runs record closure-05).
+arrivals and worst paths (runs record closure-05), and H5 from the power
+tables of release-1.1 and signoff-11 (runs record closure-06).
 
 .. list-table::
    :header-rows: 1
@@ -359,3 +360,15 @@ arrivals and worst paths (runs record closure-05).
        lengthened the tree, and the router's evening of the routed tree
        made it worse and was taken back. The target stays open.
      - closure-05 (exp-skew, exp-slew, exp-even); clock report
+   * - H5
+     - Route-11's power at TT, 176.01 mW, missed the project's goal of
+       175.7 mW by 0.3 mW: the chain links in tree order load the flops'
+       ``QN`` nets with twice the wire, and the setup repair's buffers came
+       out larger (+0.20 mW), while 13,246 SLVT cells off the clock nets had
+       40 ps or more of setup slack and leaked and switched at SLVT's cost.
+     - minor
+     - A power stage after routing swaps cells off the clock nets to a
+       higher threshold, SLVT to LVT and LVT to RVT, where no path through
+       them falls below 35 ps at SS; the twins share footprint and pins, so
+       nothing is placed or routed again.
+     - closure-06 (exp-vt); signoff-12
