@@ -371,4 +371,4 @@ tables of release-1.1 and signoff-11 (runs record closure-06).
        higher threshold, SLVT to LVT and LVT to RVT, where no path through
        them falls below 35 ps at SS; the twins share footprint and pins, so
        nothing is placed or routed again.
-     - closure-06 (exp-vt); signoff-12
+     - closure-06 (exp-vt); signoff-12, release-1.2

@@ -4,14 +4,16 @@ Laon-WPK integration
 Laon-WPK is hardened once as the flat ASAP7 block ``wpk`` and placed four
 times in the GPU, one copy beside each shader cluster. You receive it as
 one hand-off folder, written by ``make handoff`` from the final database of
-a layout run. This page describes release 1.1 (commit 0ec3854). Its run,
-release-1.1, built the layout of route-10 again from a clean clone with the
-same final DEF, passed sign-off with the release bars, and wrote the
-hand-off. The static drop, hold slack, power and clock arrival come from
-release-1.1's sign-off, and the view figures from its hand-off; tables
-that name route-10 were measured on that run's database, which is the same
-layout. The table of registers at the ports was read on route-08, the
-layout of release 1.0, which has the same RTL and synthesized netlist.
+a layout run. This page describes release 1.2 (commit 75cdbf4). Its run,
+release-1.2, built the layout from a clean clone (route-11's route with the
+power stage after it, the layout of signoff-12), passed sign-off with the
+release bars, and wrote the hand-off. The static drop, hold slack, power and
+clock arrival come from release-1.2's sign-off, the clock spread from the
+project's clock report on its final database, and the view figures from its
+hand-off. The pin tables were measured on route-10; the final DEF of
+release-1.2 has a PINS section identical to route-10's, byte for byte. The
+table of registers at the ports was read on route-08, the layout of release
+1.0, which has the same RTL and synthesized netlist.
 
 Hand-off folder
 ---------------
@@ -79,7 +81,7 @@ attribute-bank SRAMs fill the north edge, and every signal pin lies in the
 southern 98 um of its edge. Signal pins are on M4 and M6 only, each
 0.084 um (M4) or 0.069 um (M6) deep from the edge.
 
-.. list-table:: Pins by interface (route-10), pin centres
+.. list-table:: Pins by interface (route-10, the same in release-1.2), pin centres
    :header-rows: 1
 
    * - interface
@@ -201,7 +203,7 @@ inside the block. The supply pins are the M9 straps, which run the height
 of the block from ``y`` = 1.071 um to 182.529 um. Your grid connects to a
 copy only through these M9 shapes.
 
-.. list-table:: Supply pins on M9 (route-10), centres from the copy's west edge
+.. list-table:: Supply pins on M9 (route-10, the same in release-1.2), centres from the copy's west edge
    :header-rows: 1
 
    * - net
@@ -229,7 +231,7 @@ Of the 3% static drop allowed per rail, the block takes at most 1.5% from
 its M9 pins to its cells, and leaves 1.5% to your grid from the bumps to
 those pins. At the typical corner (0.70 V) your share is 10.5 mV.
 
-.. list-table:: Static drop inside the block (release-1.1, typical corner, workload activity)
+.. list-table:: Static drop inside the block (release-1.2, typical corner, workload activity)
    :header-rows: 1
 
    * - rail
@@ -247,8 +249,8 @@ those pins. At the typical corner (0.70 V) your share is 10.5 mV.
 
 The drop was computed with ideal supplies at every M9 pin shape. The worst
 point lies at the wave-map SRAM near the east edge, at (485.5, 60.0) um
-(release-1.1). A copy draws 175.8 mW at the typical corner with the
-workload's activity (release-1.1), or about 251 mA at 0.70 V, and four
+(release-1.2). A copy draws 175.6 mW at the typical corner with the
+workload's activity (release-1.2), or about 251 mA at 0.70 V, and four
 copies about 1.0 A.
 
 The SRAM macros are the kit's stand-in memories, whose power is not known.
@@ -279,7 +281,7 @@ counted as active.
      -
      - 42.7
 
-Of the 175.8 mW, sign-off counts 146.7 mW in the macros (release-1.1), since
+Of the 175.6 mW, sign-off counts 146.7 mW in the macros (release-1.2), since
 it adds what the stand-ins' Liberty states to these estimates. Replace the
 estimates with the supplier's figures when the real memories
 are chosen, and check the drop again.
@@ -295,7 +297,7 @@ from the ``clk`` or ``apb_clk`` pin. Balance your tree so that a copy's
 registers see the edge at the same time as the registers that talk to
 them.
 
-.. list-table:: Clock arrival at the registers (release-1.1)
+.. list-table:: Clock arrival at the registers (release-1.2)
    :header-rows: 1
 
    * - corner
@@ -303,19 +305,19 @@ them.
      - port registers, largest distance from the mean (ps)
      - ``apb_clk`` mean (ps)
    * - SS
-     - 431.2
-     - 15.4
-     - 271.1
+     - 429.7
+     - 15.3
+     - 271.6
    * - TT
-     - 342.8
+     - 341.3
      - 12.7
-     - 218.5
+     - 218.1
    * - FF
-     - 296.3
-     - 11.5
-     - 190.1
+     - 294.8
+     - 12.2
+     - 189.9
 
-.. list-table:: Spread of ``clk`` at the registers, latest arrival (route-10)
+.. list-table:: Spread of ``clk`` at the registers, latest arrival (release-1.2)
    :header-rows: 1
 
    * - corner
@@ -323,13 +325,13 @@ them.
      - skew (ps)
      - SRAM clock pins from the register mean (ps)
    * - slow
-     - 425.0 to 467.0
-     - 42.1
-     - -19.2 to +0.7
+     - 422.1 to 470.6
+     - 48.5
+     - -22.4 to +0.4
    * - fast
-     - 276.4 to 318.0
-     - 41.6
-     - -11.0 to +6.9
+     - 274.9 to 320.0
+     - 45.1
+     - -13.0 to +7.1
 
 Every ready and valid output comes from a register, gated by the reset of
 its domain. Most inputs go straight to a register, but a few reach far more
@@ -374,8 +376,11 @@ logic, and two reach an SRAM directly.
 The gated ready and valid outputs reach their pins later than the others,
 since the reset gate crosses the die from the west edge. At the slow corner
 the latest of ``rdret_valid``, ``wave_valid`` and ``alloc_valid`` leave
-their pins 642.8, 652.3 and 741.7 ps after the ``clk`` edge at the pin
-(release-1.1 hand-off, on-chip variation included).
+their pins 686.2, 681.1 and 785.0 ps after the ``clk`` edge at the pin
+(release-1.2 hand-off, on-chip variation included). That is 29 to 43 ps
+later than in release 1.1 (642.8, 652.3 and 741.7 ps), since the power
+stage took cells on these paths to a higher threshold where they had slack
+against the port budgets.
 
 Timing at the top level
 -----------------------
@@ -403,7 +408,7 @@ The hand-off's own check holds each model to the flat block. It times the
 final netlist with the hand-off's SPEF and functional constraints in the
 open timer, and compares six ports at both corners.
 
-.. list-table:: Liberty views against the flat block (release-1.1 hand-off)
+.. list-table:: Liberty views against the flat block (release-1.2 hand-off)
    :header-rows: 1
 
    * - corner
@@ -412,24 +417,24 @@ open timer, and compares six ports at both corners.
      - where
    * - slow
      - 24 of 24
-     - 5.2
+     - 6.1
      - hold of ``rdreq_valid``, the model the more cautious
    * - fast
      - 24 of 24
-     - 2.6
+     - 2.3
      - hold of ``rdreq_valid``, the model the more cautious
 
 The check loads each output with 10 fF plus the capacitance that the model
-gives the output pin itself (3.87 fF on ``alloc_valid``, 1.02 fF on
-``rdret_valid`` and 2.90 fF on ``wave_valid`` in the slow view), as your
+gives the output pin itself (3.96 fF on ``alloc_valid``, 0.34 fF on
+``rdret_valid`` and 0.44 fF on ``wave_valid`` in the slow view), as your
 timer will. A top level that loads the slow model with 10 fF and derates it
-by 5% times ``alloc_valid`` at 740.4 ps, against 741.7 ps in the flat block.
+by 5% times ``alloc_valid`` at 783.5 ps, against 785.0 ps in the flat block.
 
 Leave at least 10 ps of hold slack at every port of a copy when you time
 with the Liberty views, beyond your own hold uncertainty. That is the
 check's tolerance, and it bounds how far a model may differ from the block.
-Inside the block the least hold slack is 7.2 ps at the fast corner
-(release-1.1).
+Inside the block the least hold slack is 4.6 ps at the fast corner
+(release-1.2).
 
 Resets
 ------
@@ -513,7 +518,7 @@ Every register but those of the two reset synchronizers is a scan flop.
 Both clocks shift at 100 MHz, and each scan port has a budget of 3,000 ps in
 the shift mode. Each chain holds the registers of one clock only.
 
-.. list-table:: Scan chains (route-10)
+.. list-table:: Scan chains (release-1.2)
    :header-rows: 1
 
    * - chains
@@ -534,5 +539,8 @@ the shift mode. Each chain holds the registers of one clock only.
      - true
 
 A chain inverts once for each flop and for each inverter that the layout
-put on its links, so the parity belongs to the layout run. The chain file
-of the hand-off lists the flops of each chain from its ``scan_in`` on.
+put on its links, so the parity belongs to the layout run. The chains of
+``clk`` follow the clock tree: the flops below each net two levels above
+the registers are ordered by place, and the tree is walked depth first, so
+the order changes with every new tree. The chain file of the hand-off lists
+the flops of each chain from its ``scan_in`` on.

@@ -113,6 +113,12 @@ hold at FF +4.6 ps (+4.8). Sign-off reads this port path 3.4 ps below the
 flow's figure, since its budget takes another register as the clock's
 mean arrival.
 
+The stage also took the cells of port paths that had slack against their
+budgets: in the hand-off of release-1.2 the gated valid outputs leave their
+pins 29 to 43 ps later at SS than in release 1.1 (runs record release-1.2).
+A separate margin for port paths would keep that time for the top level;
+it was not tried.
+
 Not tried: downsizing the setup repair's buffers, which changes footprints
 and needs placement and routing again; cells on the clock tree, which
 would move its arrivals and the hold repair with them.

@@ -61,3 +61,4 @@ exp-recover,2026-12-23,587889c,route,35.7,0.0,5.2,2,0,
 exp-chain-3,2026-12-23,b4ef422,route,21.8,0.0,5.3,1,0,
 exp-vt,2026-12-23,96ea147,power,35.1,0.0,5.2,0,0,56722
 signoff-12,2026-12-23,b2142f2,signoff,31.7,0.0,4.6,0,0,56722
+release-1.2,2026-12-23,75cdbf4,signoff,31.7,0.0,4.6,0,0,56722
