@@ -109,9 +109,12 @@ equals signoff-12's but the RTL simulation's time: power 175.59 mW at TT
 the period). The drc check judged 202 of the die's 1,007 windows, as in
 signoff-12.
 
-The worst paths of ``clk`` are those of signoff-12 (``runs/paths/signoff-12.txt``):
-setup +31.7 ps at SS from ``wave_ready`` to the launch skid register, hold
-+4.6 ps at FF from ``quad1_data[51]`` to ``u_front.u_quad1.head_q[51]``.
+The worst paths of ``clk`` in the functional mode, setup and hold at SS, TT
+and FF, are cut from the command's timing reports into
+``runs/paths/release-1.2.txt``; they are line for line those of signoff-12.
+Setup is +31.7 ps at SS from ``wave_ready`` to the launch skid register
+(+119.0 ps at TT, +167.3 ps at FF), and hold +15.4 ps at SS and +4.6 ps at
+FF, from ``quad1_data[51]`` to ``u_front.u_quad1.head_q[51]`` at FF.
 
 Hand-off
 --------
