@@ -391,6 +391,13 @@ rest of each cycle. The Liberty views hold the same timing as arcs, with
 the clock tree inside them, so you add no latency for a copy when you time
 with them.
 
+The SRAMs have one Liberty view, typical at 0.7 V and 25 C. The slow and
+fast corners time them with that view, with the macro delays scaled by 1.10
+(late) and 0.90 (early) and their setup and hold checks unscaled. Setup
+slack at SS and hold slack at FF, and the timing of the slow and fast
+Liberty views, are therefore estimates for paths that start or end at an
+SRAM pin.
+
 The views were made with the functional constraints and no driving cells,
 one corner a session. Keep these points in mind when you use them:
 
@@ -442,8 +449,10 @@ Resets
 Each domain has one reset, asserted asynchronously and released through a
 synchronizer of two clock edges inside the block. As soon as a reset is
 asserted, the ready and valid outputs of its domain are forced to 0. Hold
-``test_mode`` and ``scan_en`` at 0 in functional use, since ``test_mode``
-bypasses both synchronizers.
+``rst_n`` asserted over at least two rising edges of ``clk``, and
+``apb_rst_n`` over at least two of ``apb_clk``. Hold ``test_mode`` and
+``scan_en`` at 0 in functional use, since ``test_mode`` bypasses both
+synchronizers.
 
 At power-up, assert both resets with both clocks running. Keep ``rst_n``
 asserted until ``apb_rst_n`` has been asserted for at least four

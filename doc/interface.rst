@@ -274,10 +274,11 @@ Quad beat
 
 A beat with coverage 0 is empty: it fills no lane, never opens or evicts a
 context, and is used only to carry an end mark. An empty beat without an end
-mark is taken and has no effect.
+mark for a granted slot is taken and has no effect.
 
 A beat whose slot is not granted, or whose port has already delivered that
-slot's end mark, is taken, dropped and sets ``ERROR.QUAD_SLOT``.
+slot's end mark, is taken, dropped and sets ``ERROR.QUAD_SLOT``. A quad beat
+taken in the same cycle as its slot's ``alloc_`` transfer counts as granted.
 
 Packing rules
 ~~~~~~~~~~~~~
@@ -320,11 +321,18 @@ launch queue). Each slot has at most one open context at a time.
   closes (port 0's beat first), then the context filled by port 0, then the
   one filled by port 1.
 
-Throughput. With at most ``CONTEXTS`` primitives interleaved, and
-``wave_ready`` and ``retire_`` keeping pace, both quad ports take a beat in
-every cycle (two quads per clock, one wave per eight cycles). The spare
-context is what lets a primitive whose quads straddle a wave boundary open
-its next context while all the others are open.
+Throughput. Both quad ports take a beat in every cycle (two quads per
+clock, one wave per eight cycles) while these conditions hold:
+
+* At most ``CONTEXTS`` primitives are interleaved. A primitive counts from
+  its first quad beat until the third cycle after its last beat is taken.
+* Each primitive's ``setup_last`` beat is taken before its first wave
+  reaches the head of the launch queue, since that wave waits there for its
+  planes.
+* ``wave_ready`` and ``retire_`` keep pace.
+
+The spare context is what lets a primitive whose quads straddle a wave
+boundary open its next context while all the others are open.
 
 Plane-equation beat
 -------------------
@@ -358,11 +366,14 @@ attribute read; it does no arithmetic on them.
   its memory. A wave of the slot is not launched before that.
 * Writes wait for cycles in which their bank is not read. A write that has
   been kept out by reads for 16 cycles makes the block hold ``rdreq_ready``
-  low for one cycle (see `Read request`_), so every write completes, within
-  about 20 cycles, even when reads hit its bank in every cycle.
-* Beats for different attributes are taken at one per cycle. Beats for the
-  same attribute follow at one per five or six cycles, the turn of that
-  bank's one-entry write buffer.
+  low for one cycle (see `Read request`_), so a write leaves its bank's
+  buffer within 20 cycles of entering it, even when reads hit its bank in
+  every cycle. A beat enters the buffer three or four cycles after it is
+  taken, once the bank's earlier beat has been written.
+* Beats for different attributes are taken at one per cycle, except the
+  beat after a ``setup_last`` beat, which is taken once every earlier beat
+  of that slot has been written. Beats for one attribute, after the first
+  two, follow the write of the one before.
 * The slot checks are made when a beat leaves the pin register, so a beat
   taken in the same cycle as its slot's ``alloc_`` transfer counts as
   granted.
@@ -400,6 +411,8 @@ The 768 bits of a wave are sent as beat ``b`` = bits ``[256*b+255:256*b]``:
 
 The wave ID is taken from the 64 free IDs when the wave is offered. The wave
 is in flight from the transfer of its last beat until its retire is taken.
+A read or retire taken at the edge of the last beat's transfer finds the
+wave not yet in flight.
 
 Read request
 ------------
@@ -528,7 +541,7 @@ unmapped address reads 0, ignores writes and ends with ``apb_pslverr`` 1.
    * - ``0x004``
      - ``CONTROL``
      - RW, reset 0
-     - ``[0]`` ``LAUNCH_HOLD``: no wave is offered while 1; ``[1]`` ``ALLOC_HOLD``: no new slot is offered while 1 (an offer already on ``alloc_`` stays until it is taken)
+     - ``[0]`` ``LAUNCH_HOLD``: no wave leaves the launch queue while 1, and at most one wave already on its way to the port may still be offered; ``[1]`` ``ALLOC_HOLD``: no new slot is offered while 1 (an offer already on ``alloc_`` stays until it is taken)
    * - ``0x008``
      - ``STATUS``
      - RO
@@ -558,7 +571,8 @@ unmapped address reads 0, ignores writes and ends with ``apb_pslverr`` 1.
      - RW
      - view ``paddr[12:11]``, constant ``paddr[10:4]``, component ``paddr[3:2]``: one FP32 value
 
-Writes to ``ID`` and ``STATUS`` are ignored and end normally. The counters
+Bits that the table does not list read 0 and ignore writes. Writes to
+``ID`` and ``STATUS`` are ignored and end normally. The counters
 are 32 bits and wrap; a write clears a counter, and an event in the same
 cycle still counts. An ``ERROR`` bit whose event comes in the same cycle as
 its clear stays set. ``STATUS``, ``ERROR`` and the counters are
@@ -578,9 +592,11 @@ next clock edge.
 Every ready and valid output of a domain is forced to 0 as soon as its reset
 is asserted, without waiting for a clock edge, so no transfer completes at
 or after the edge at which a reset arrives. In the layout this takes at most
-two periods of the domain's clock, less the port's output budget. Internal
-state is cleared from the fourth clock edge after the reset arrives, so no
-transfer is taken by logic that is already in reset.
+two periods of the domain's clock, less the port's output budget. Hold
+``rst_n`` asserted over at least two rising edges of ``clk``, and
+``apb_rst_n`` over at least two of ``apb_clk``. Internal state is then
+cleared from the fourth clock edge after the reset arrives, so no transfer
+is taken by logic that is already in reset.
 
 .. list-table::
    :header-rows: 1
@@ -593,7 +609,8 @@ transfer is taken by logic that is already in reset.
        cleared), wave IDs (all free), the read pipeline, write buffers,
        ``CONTROL``, ``ERROR`` and the counters. A wave cut part way is not
        finished. An APB access that waits on the core ends with
-       ``apb_pslverr`` 1.
+       ``apb_pslverr`` 1. A view-constant write that so ends may or may not
+       have been written.
      - plane equations and view constants in the memories
    * - ``apb_rst_n`` alone
      - the APB slave; an access in progress is abandoned
