@@ -513,7 +513,9 @@ Where requests meet
      - the write takes a bubble cycle; a read taken before the bubble returns
        the old value, a read taken after it the new one
    * - APB access while the core is in reset
-     - ends with ``apb_pslverr`` 1 and has no effect
+     - ends with ``apb_pslverr`` 1 and has no effect; one whose setup phase
+       falls less than one ``apb_clk`` cycle before ``rst_n`` rises may
+       instead end normally and take effect
 
 Registers
 ---------

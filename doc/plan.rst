@@ -251,8 +251,13 @@ pins hang on the register tree, not on a tree of their own, so that the
 macros and the registers around them share their insertion delay.
 ``apb_clk`` serves only the APB slave near the west edge. The two domains
 meet only in the APB handshake: a request level and an acknowledge level,
-each through a two-flop synchronizer, and the address and data held stable
-while the request is up.
+each through a two-flop synchronizer, the address and write data held
+stable while the request is up, and the read data and error bit held while
+the acknowledge is up. The slave ends an access on the acknowledge alone,
+and the core in reset acknowledges every request with the error bit set.
+A core reset that meets an answer already acknowledged keeps its read data
+and raises only the error bit, so the slave takes either the whole answer
+or an error.
 
 Each domain has one reset synchronizer with two outputs. The first is
 asserted asynchronously and released after two clock edges, and only gates

@@ -92,12 +92,12 @@ module wpk_apb_slave (
           end
         end
         WAIT: begin
-          if (acknowledge || !core_up) begin
+          if (acknowledge) begin
             state <= DONE;
             core_request <= 1'b0;
             ready <= 1'b1;
-            apb_pslverr <= core_error | ~acknowledge;
-            apb_prdata <= acknowledge ? core_rdata : 32'd0;
+            apb_pslverr <= core_error;
+            apb_prdata <= core_rdata;
           end
         end
         default: begin

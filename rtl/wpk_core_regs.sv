@@ -99,12 +99,15 @@ module wpk_core_regs #(
   end
 
   // Swallow a request that arrives during reset, and answer it with an error.
+  // A reset keeps the read data of an answer whose acknowledge is up, because
+  // the APB slave takes those bits unsynchronized once it sees the acknowledge.
   // A request dropped by an APB reset while the constant store works on it
   // is finished without an acknowledge.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       apb_error <= 1'b1;
-      apb_rdata <= '0;
+      if (!apb_acknowledge)
+        apb_rdata <= '0;
       busy <= 1'b0;
       abandoned <= 1'b0;
     end else begin

@@ -267,7 +267,8 @@ module wpk_slot_allocator (
       spare_valid_q <= 1'b0;
       alloc_valid_q <= 1'b0;
     end else begin
-      alloc_valid_q <= offer_valid_next & ~alloc_hold;
+      // Keep an offer already on alloc_ until it is taken, even under ALLOC_HOLD
+      alloc_valid_q <= offer_valid_next & (~alloc_hold | (alloc_valid_q & ~grant_valid));
       if (grant_valid) begin
         if (spare_valid_q) begin
           spare_valid_q <= candidate_valid;

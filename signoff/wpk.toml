@@ -105,7 +105,7 @@ reason = "held by the APB slave while its request is up; the core reads them onl
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_regs.apb_rdata", "u_core_regs.apb_error"]
-reason = "held by the core while its acknowledge is up; the APB slave reads them only on the synchronized acknowledge"
+reason = "held by the core while its acknowledge is up, except that a core reset raises the one error bit; the APB slave reads them only on the synchronized acknowledge"
 
 # Inputs that the specification gives no use
 [[allow]]

@@ -4,7 +4,7 @@ BUILD ?= build
 DESIGN_JSON ?= design.json
 TB_DIR ?= $(BUILD)/tb
 TB_TOP ?= wpk_tb
-TB_FILES ?= tb/wpk_ref.sv tb/wpk_port_check.sv tb/wpk_index_check.sv tb/wpk_tb.sv
+TB_FILES ?= tb/wpk_ref.sv tb/wpk_port_check.sv tb/wpk_index_check.sv tb/wpk_read_data_check.sv tb/wpk_tb.sv
 # A run is a test name, with :N for a seed other than TB_SEED
 TB_RUNS ?= workload ends count planes readpath evict core_reset apb_reset registers errors mixed mixed:2
 TB_PERIOD_NS ?= 0.892
@@ -33,11 +33,11 @@ $(TB_BINARY): $(TB_FILES) $(TB_RTL_FILES) $(TB_MODELS)
 	  || { tail -40 $(TB_DIR)/verilator.log; exit 1; }
 
 # Judge a run log: the last line that the simulator did not add must be BENCH PASS.
-# The index checker must also have announced itself, because a bind that finds no module is silent.
+# Both bound checkers must also have announced themselves, because a bind that finds no module is silent.
 TB_JUDGE = python3 -c 'import sys; lines = [l.rstrip() for l in open(sys.argv[1], errors="replace")]; \
 	own = [l for l in lines if l and not l.startswith("- ")]; \
 	bad = [l for l in lines if "BENCH FAIL" in l or l.startswith("%Error") or "Assertion failed" in l]; \
-	bound = any(l.startswith("index check in ") for l in lines); \
+	bound = all(any(l.startswith(c) for l in lines) for c in ("index check in ", "read data check in ")); \
 	sys.exit(0 if own and own[-1] == "BENCH PASS" and not bad and bound else 1)'
 
 bench: $(TB_BINARY)

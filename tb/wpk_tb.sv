@@ -163,7 +163,6 @@ module wpk_tb;
   // Port checkers
   int check_failures [9];
   int check_transfers [9];
-  logic alloc_drop_allowed;
 
   wpk_port_check #(.NAME("quad0_"), .WIDTH(64), .BLOCK_SENDS(0)) quad0_check (
     .clk(clk), .reset_n(rst_n), .valid(quad_valid[0]), .ready(quad0_ready), .data(quad_data[0]),
@@ -173,7 +172,7 @@ module wpk_tb;
     .drop_allowed(1'b0), .failures(check_failures[1]), .transfers(check_transfers[1]));
   wpk_port_check #(.NAME("alloc_"), .WIDTH(8), .BLOCK_SENDS(1)) alloc_check (
     .clk(clk), .reset_n(rst_n), .valid(alloc_valid), .ready(alloc_ready), .data(alloc_slot),
-    .drop_allowed(alloc_drop_allowed), .failures(check_failures[2]), .transfers(check_transfers[2]));
+    .drop_allowed(1'b0), .failures(check_failures[2]), .transfers(check_transfers[2]));
   wpk_port_check #(.NAME("setup_"), .WIDTH(396), .BLOCK_SENDS(0)) setup_check (
     .clk(clk), .reset_n(rst_n), .valid(setup_valid), .ready(setup_ready),
     .data({setup_slot, setup_attr, setup_last, setup_data}),
@@ -375,6 +374,12 @@ module wpk_tb;
   bit apb_background;
   int apb_accesses;
   int apb_resets;
+  int rst_n_falls;
+  event apb_setup_taken;
+  bit apb_started_in_reset;
+  bit apb_reset_fell;
+  realtime apb_start_time;
+  realtime clk_edge_time;
 
   // Present beats on the west and east ports
   always @(negedge clk) begin
@@ -662,6 +667,7 @@ module wpk_tb;
   int trace_to;
 
   always @(posedge clk) begin
+    clk_edge_time = $realtime;
     monitor_edge();
     ->edge_done;
   end
@@ -866,12 +872,17 @@ module wpk_tb;
     apb_resets++;
   end
 
+  always @(negedge rst_n) begin
+    rst_n_falls++;
+  end
+
   // Run one APB access; done is 0 when an APB reset cut it short
   task automatic apb_access(input bit write, input logic [13:0] address, input logic [31:0] write_data,
                             output logic [31:0] read_data, output bit slverr, output bit done,
                             output bit core_reset_seen);
     int waited;
     int resets_before;
+    int falls_before;
     while (apb_busy || !apb_rst_n) @(posedge apb_clk);
     apb_busy = 1;
     resets_before = apb_resets;
@@ -883,6 +894,12 @@ module wpk_tb;
     apb_paddr <= address;
     apb_pwdata <= write_data;
     @(posedge apb_clk);
+
+    // Note where the access started for the reset checks
+    falls_before = rst_n_falls;
+    apb_started_in_reset = !rst_n;
+    apb_start_time = $realtime;
+    ->apb_setup_taken;
     done = 0;
     slverr = 0;
     read_data = '0;
@@ -907,6 +924,7 @@ module wpk_tb;
         end
       end
     end
+    apb_reset_fell = rst_n_falls != falls_before;
     @(negedge apb_clk);
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
@@ -934,8 +952,7 @@ module wpk_tb;
   endtask
 
   task automatic control_write(input logic [31:0] value);
-    // A hold may end as soon as the write reaches the core
-    alloc_drop_allowed = 1;
+    // Release a hold as soon as the write may reach the core
     if (!value[0]) launch_hold_active = 0;
     if (!value[1]) alloc_hold_active = 0;
     register_write(ADDR_CONTROL, value);
@@ -948,7 +965,6 @@ module wpk_tb;
     end
     alloc_hold_active = value[1];
     repeat (10) @(edge_done);
-    alloc_drop_allowed = 0;
   endtask
 
   // View-constant write with the model kept in step
@@ -958,16 +974,15 @@ module wpk_tb;
     bit slverr;
     bit done;
     bit core_reset_seen;
-    bit whole_reset;
-    whole_reset = !rst_n;
     model.constant_write_begin(view, index, comp, value);
     apb_access(1, constant_address(view, index, comp), value, unused, slverr, done, core_reset_seen);
     written = 0;
     if (!done) begin
       model.constant_write_cut(view, index, comp, cycle + 60);
     end else if (slverr) begin
-      if (whole_reset && !rst_n) model.constant_write_end(view, index, comp, 0);
-      else if (core_reset_seen || cycle < release_cycle + 50) model.constant_write_cut(view, index, comp, cycle + 60);
+      // A write already on its way when rst_n fell may still land. One that started later must not.
+      if (apb_reset_fell) model.constant_write_cut(view, index, comp, cycle + 60);
+      else if (apb_started_in_reset || core_reset_seen || cycle < release_cycle + 50) model.constant_write_end(view, index, comp, 0);
       else begin
         fail($sformatf("view-constant write %0d.%0d.%0d ended with apb_pslverr", view, index, comp));
         model.constant_write_cut(view, index, comp, cycle + 60);
@@ -2361,18 +2376,186 @@ module wpk_tb;
     end
     wait_cycles(300);
     drain(2000);
+
+    // CONTROL writes across short core resets
+    for (int delay = 1; delay <= 3; delay++) begin
+      for (int edges = 4; edges <= 10; edges++) begin
+        control_write_across_reset(delay, edges);
+      end
+    end
+
+    // View-constant writes started in a core reset, each to its own constant
+    begin
+      int round;
+      round = 0;
+      for (int edges = 7; edges <= 10; edges++) begin
+        for (int lead = 3; lead <= 9; lead++) begin
+          constant_write_across_reset(round % 4, 64 + round / 4, (round / 4) % 4, edges, lead);
+          round++;
+        end
+      end
+    end
+
+    // Register and constant reads with a core reset while the core answers. CONTROL is set first,
+    // because a reset that clears it would not change a 0.
+    begin
+      bit written;
+      logic [31:0] id_word;
+      constant_write(1, 120, 2, 32'hC0DE_5EED, written);
+      id_word = {8'h00, 8'h57, 8'(queue_depth), 8'(contexts)};
+      for (int delay = 0; delay <= 52; delay += 4) begin
+        read_across_reset(ADDR_ID, id_word, id_word, delay);
+        read_across_reset(ADDR_STATUS, 32'h8000_0100, 32'h8000_0100, delay);
+        register_write(ADDR_CONTROL, 32'h1);
+        read_across_reset(ADDR_CONTROL, 32'h1, 32'h0, delay);
+        read_across_reset(constant_address(1, 120, 2), 32'hC0DE_5EED, 32'hC0DE_5EED, delay);
+      end
+    end
+
     begin
       int wave;
       probe_wave(wave);
       if (wave >= 0) begin
         constants_read_back(wave, 5, 5);
         constants_read_back(wave, 127, 127);
+        constants_read_back(wave, 64, 70);
+        constants_read_back(wave, 120, 120);
       end
     end
     constant_read_check(2, 5, 1);
     constant_read_check(3, 127, 3);
     settle(500);
     test_mode_round();
+  endtask
+
+  // CONTROL write with rst_n asserted a number of cycles after its setup edge
+  task automatic control_write_across_reset(input int delay, input int edges);
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit slverr;
+    bit done;
+    bit seen;
+    fork
+      apb_access(1, ADDR_CONTROL, 32'h3, unused, slverr, done, seen);
+      begin
+        @(apb_setup_taken);
+        repeat (delay) @(posedge clk);
+        #(period_ns * 0.5);
+        rst_n = 0;
+        repeat (edges) @(posedge clk);
+        #(period_ns * 0.37);
+        rst_n = 1;
+      end
+    join
+
+    // Read back once accesses are served again
+    repeat (5) @(posedge apb_clk);
+    register_read(ADDR_CONTROL, value);
+    $display("[%0d] CONTROL write, rst_n %0d cycles after its setup edge over %0d edges: %0s, CONTROL reads %h",
+             cycle, delay, edges, slverr ? "apb_pslverr" : "normal end", value);
+    if (done && slverr && value[1:0] != 2'b00) begin
+      fail($sformatf("CONTROL write ended with apb_pslverr across a core reset of %0d edges, yet CONTROL reads %h", edges, value));
+    end
+    if (done && !slverr && value[1:0] != 2'b11) begin
+      fail($sformatf("CONTROL write ended normally across a core reset of %0d edges, yet CONTROL reads %h", edges, value));
+    end
+    if (value[1:0] != 2'b00) register_write(ADDR_CONTROL, 32'h0);
+  endtask
+
+  // View-constant write whose setup edge comes a number of clk edges (lead) before rst_n rises
+  task automatic constant_write_across_reset(input int view, input int index, input int comp, input int edges,
+                                             input int lead);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    realtime setup_time;
+    realtime first_edge;
+    realtime assert_time;
+    realtime apb_phase;
+    bit written;
+    bit in_reset_at_start;
+    old_value = random_word();
+    new_value = ~old_value;
+    constant_write(view, index, comp, old_value, written);
+    if (!written) fail($sformatf("view-constant write %0d.%0d.%0d before the reset was not served", view, index, comp));
+
+    // An access started now has its setup edge one apb_clk period from here
+    @(posedge apb_clk);
+    setup_time = $realtime + apb_period_ns;
+    first_edge = clk_edge_time + period_ns * ($floor((setup_time - clk_edge_time) / period_ns + 1.0e-6) + 1.0);
+    assert_time = first_edge + period_ns * (lead - edges - 0.5);
+
+    // Keep rst_n off the apb_clk edges, so that every simulator orders them alike
+    apb_phase = assert_time - setup_time + 10.0 * apb_period_ns;
+    apb_phase = apb_phase - (apb_period_ns / 2.0) * $floor(apb_phase / (apb_period_ns / 2.0));
+    if (apb_phase < 0.05 || apb_phase > apb_period_ns / 2.0 - 0.05) assert_time -= 0.1;
+
+    fork
+      constant_write(view, index, comp, new_value, written);
+      begin
+        #(assert_time - $realtime);
+        rst_n = 0;
+        repeat (edges) @(posedge clk);
+        #(period_ns * 0.37);
+        rst_n = 1;
+      end
+    join
+    in_reset_at_start = apb_started_in_reset;
+    if (apb_start_time < setup_time - 0.001 || apb_start_time > setup_time + 0.001) begin
+      fail($sformatf("bench: constant write set up at %0.3f ns, planned for %0.3f ns", apb_start_time, setup_time));
+    end
+
+    // Read back once accesses are served again
+    repeat (5) @(posedge apb_clk);
+    register_read(constant_address(view, index, comp), value);
+    $display("[%0d] constant %0d.%0d.%0d written %0d edges before rst_n rose, over %0d edges: %0s, %0s, reads %0s",
+             cycle, view, index, comp, lead, edges, in_reset_at_start ? "started in reset" : "started before rst_n fell",
+             written ? "normal end" : "apb_pslverr",
+             value == new_value ? "new value" : value == old_value ? "old value" : "neither value");
+    if (in_reset_at_start && written && value != new_value) begin
+      fail($sformatf("view-constant write %0d.%0d.%0d started in a core reset and ended normally, yet reads %h, not %h",
+                     view, index, comp, value, new_value));
+    end
+    if (in_reset_at_start && !written && value != old_value) begin
+      fail($sformatf("view-constant write %0d.%0d.%0d started in a core reset and ended with apb_pslverr, yet reads %h, not %h",
+                     view, index, comp, value, old_value));
+    end
+    if (!in_reset_at_start && written && value != new_value) begin
+      fail($sformatf("view-constant write %0d.%0d.%0d ended normally across a core reset, yet reads %h, not %h",
+                     view, index, comp, value, new_value));
+    end
+    if (!in_reset_at_start && value != new_value && value != old_value) begin
+      fail($sformatf("view constant %0d.%0d.%0d reads %h, neither %h nor %h", view, index, comp, value, old_value, new_value));
+    end
+  endtask
+
+  // Register read with a short core reset asserted a number of cycles after its setup edge. A read
+  // served after the reset may return the value that the reset leaves.
+  task automatic read_across_reset(input logic [13:0] address, input logic [31:0] expected,
+                                   input logic [31:0] after_reset, input int delay);
+    logic [31:0] value;
+    bit slverr;
+    bit done;
+    bit seen;
+    fork
+      apb_access(0, address, 32'h0, value, slverr, done, seen);
+      begin
+        @(apb_setup_taken);
+        repeat (delay) @(posedge clk);
+        #(period_ns * 0.5);
+        rst_n = 0;
+        repeat (5) @(posedge clk);
+        #(period_ns * 0.37);
+        rst_n = 1;
+      end
+    join
+    $display("[%0d] read of %h, rst_n %0d cycles after its setup edge: %0s", cycle, address, delay,
+             !done ? "cut" : slverr ? "apb_pslverr" : $sformatf("normal end with %h", value));
+    if (done && !slverr && value != expected && value != after_reset) begin
+      fail($sformatf("read of %h with rst_n %0d cycles after its setup edge ended normally with %h, expected %h",
+                     address, delay, value, expected));
+    end
+    repeat (5) @(posedge apb_clk);
   endtask
 
   // Under test_mode both resets act without their synchronizers; the block must still work
@@ -2488,6 +2671,81 @@ module wpk_tb;
     settle(500);
   endtask
 
+  // Set ALLOC_HOLD while a slot is offered, then take that slot with its only setup beat in one cycle,
+  // counted from the write's setup edge. Returns whether another slot was offered after the take.
+  task automatic alloc_hold_round(input int take_cycle, output bit followed);
+    int offered;
+    int start;
+    int taken;
+    int limit;
+    int first_new;
+
+    // Wait for an offer that is not taken
+    followed = 0;
+    limit = cycle + 40;
+    while (alloc_valid !== 1'b1 && cycle < limit) @(edge_done);
+    if (alloc_valid !== 1'b1) begin
+      fail("no slot offered before CONTROL.ALLOC_HOLD was set");
+      return;
+    end
+    offered = alloc_slot;
+    granted_list.delete();
+
+    // Raise alloc_ready and the slot's setup beat together
+    fork
+      register_write(ADDR_CONTROL, 32'h2);
+      begin
+        @(apb_setup_taken);
+        start = cycle;
+        while (cycle < start + take_cycle - 1) @(edge_done);
+        alloc_wanted = 1;
+        setup_push(offered, 4, 1, random_planes());
+      end
+    join
+    repeat (6) @(edge_done);
+    alloc_hold_active = 1;
+
+    // The slot taken must be the one offered before the hold
+    limit = cycle + 100;
+    while (granted_list.size() == 0 && cycle < limit) @(edge_done);
+    if (granted_list.size() == 0) begin
+      fail($sformatf("slot %0d, offered before CONTROL.ALLOC_HOLD was set, was never taken", offered));
+      alloc_wanted = 0;
+      setup_queue.delete();
+      control_write(32'h0);
+      return;
+    end
+    taken = granted_list[0];
+    granted_list.delete();
+    if (taken != offered) fail($sformatf("alloc_ granted slot %0d, but slot %0d was offered when CONTROL.ALLOC_HOLD was set", taken, offered));
+    if (setup_taken_edge != alloc_taken_edge) begin
+      fail($sformatf("bench: setup beat of slot %0d taken at cycle %0d, its grant at %0d", taken, setup_taken_edge, alloc_taken_edge));
+    end
+
+    // Look for a later offer while the hold is 1
+    limit = cycle + 30;
+    while (cycle < limit) begin
+      @(edge_done);
+      if (alloc_valid === 1'b1) followed = 1;
+    end
+    $display("[%0d] ALLOC_HOLD set with slot %0d offered, taken %0d cycles after the write's setup edge; %0s",
+             cycle, offered, alloc_taken_edge - start, followed ? "the next slot was offered before the hold" : "no slot offered since");
+
+    // Finish the primitive with one wave
+    first_new = launch_count;
+    quads_push(0, taken, 3, 1, 4'h3);
+    quads_push(1, taken, 2, 1, 4'h3);
+    wait_launches(first_new + 1, 200);
+    settle(400);
+    error_read_check();
+
+    // Offers resume once the hold is cleared
+    control_write(32'h0);
+    limit = cycle + 20;
+    while (alloc_valid !== 1'b1 && cycle < limit) @(edge_done);
+    if (alloc_valid !== 1'b1) fail("no slot offered after CONTROL.ALLOC_HOLD went back to 0");
+  endtask
+
   task automatic run_registers();
     logic [31:0] value;
     logic [31:0] unused;
@@ -2506,7 +2764,6 @@ module wpk_tb;
     control_write(32'h3);
     register_read(ADDR_CONTROL, value);
     if (value[1:0] != 2'b11) fail($sformatf("CONTROL reads %h after writing 3", value));
-    alloc_drop_allowed = 1;
     alloc_hold_active = 0;
     register_write(ADDR_CONTROL | 14'h1, 32'h1);
     register_read(ADDR_CONTROL | 14'h3, value);
@@ -2550,6 +2807,26 @@ module wpk_tb;
     end
     wait_ports_empty(200);
     wait_cycles(30);
+    status_check(256, 0, 0, 0);
+
+    // ALLOC_HOLD against a standing offer, taken at every cycle around the edge at which the hold lands,
+    // then long after it. Some early takes must see the next offer and some later ones none, or the
+    // sweep missed that edge.
+    begin
+      bit followed;
+      int early;
+      int late;
+      early = 0;
+      late = 0;
+      for (int take_cycle = 10; take_cycle <= 20; take_cycle++) begin
+        alloc_hold_round(take_cycle, followed);
+        if (followed) early++;
+        else late++;
+      end
+      alloc_hold_round(90, followed);
+      if (followed) fail("a slot was offered while CONTROL.ALLOC_HOLD was 1 after the standing offer was taken");
+      if (early == 0 || late == 0) fail($sformatf("ALLOC_HOLD sweep: %0d takes before the hold landed and %0d after it", early, late));
+    end
     status_check(256, 0, 0, 0);
 
     // Unmapped addresses
@@ -2915,7 +3192,6 @@ module wpk_tb;
     rdreq_views = '0;
     retire_valid = 0;
     retire_wave = '0;
-    alloc_drop_allowed = 0;
     quad_taken_edge[0] = -1;
     quad_taken_edge[1] = -1;
     setup_taken_edge = -1;
@@ -2926,6 +3202,7 @@ module wpk_tb;
     in_reset = 1;
     release_cycle = 0;
     core_resets = 0;
+    rst_n_falls = 0;
     auto_reads = 0;
     auto_retire = 0;
     extra_reads = 0;
