@@ -8,6 +8,11 @@ set_propagated_clock [all_clocks]
 set reports $layout_dir/reports
 file mkdir $reports
 
+# Drop the retire fence, which served only placement and the repairs, so the final DEF has no regions
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Write the database, the DEF that sign-off reads, the netlist and the constraints
 write_db $layout_dir/6_final.odb
 write_def $layout_dir/6_final.def

@@ -37,6 +37,7 @@ check-floorplan:
 PYTHON_EXE ?= python3
 CTS_HOOK ?=
 HOLD_HOOK ?=
+SETUP_HOOK ?=
 
 cts: $(LAYOUT)/4_cts.odb
 route: $(LAYOUT)/5_route.odb
@@ -48,8 +49,8 @@ $(LAYOUT)/4_cts.odb: flow/cts.tcl flow/scan.tcl flow/report.tcl $(LAYOUT)/3_plac
 	WPK_CTS_HOOK=$(CTS_HOOK) WPK_HOLD_HOOK=$(HOLD_HOOK) $(PNR) -exit flow/cts.tcl > $(LAYOUT)/4_cts.log 2>&1 || (tail -20 $(LAYOUT)/4_cts.log; exit 1)
 	@grep -E '^cts: (setup|hold|placement)' $(LAYOUT)/4_cts.log
 
-$(LAYOUT)/5_route.odb: flow/route.tcl flow/report.tcl $(LAYOUT)/4_cts.odb $(HOLD_HOOK)
-	WPK_HOLD_HOOK=$(HOLD_HOOK) $(PNR) -exit flow/route.tcl > $(LAYOUT)/5_route.log 2>&1 || (tail -20 $(LAYOUT)/5_route.log; exit 1)
+$(LAYOUT)/5_route.odb: flow/route.tcl flow/report.tcl $(LAYOUT)/4_cts.odb $(HOLD_HOOK) $(SETUP_HOOK)
+	WPK_HOLD_HOOK=$(HOLD_HOOK) WPK_SETUP_HOOK=$(SETUP_HOOK) $(PNR) -exit flow/route.tcl > $(LAYOUT)/5_route.log 2>&1 || (tail -20 $(LAYOUT)/5_route.log; exit 1)
 	@grep -E '^route: (setup|hold|router|unrouted|antenna|(first |incremental )?global)' $(LAYOUT)/5_route.log
 
 $(LAYOUT)/5_2_power.odb: flow/power.tcl flow/report.tcl $(LAYOUT)/5_route.odb

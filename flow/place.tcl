@@ -7,6 +7,34 @@ source [file join [file dirname [info script]] report.tcl]
 set reports $layout_dir/reports
 file mkdir $reports
 
+# Fence the retire unit's registers that take wave_ready and retire_wave between the launch slice and the
+# east-edge ports, so that they meet the ports' budgets. With only wire length to go by, the placer drew
+# them half-way to the slot allocator (runs record closure-07). The register copy of the slots and the
+# release registers stay free to sit between the fence and the allocator.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_east [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set pin_ys {}
+foreach port [get_ports {wave_ready retire_*}] {
+  set box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+  lappend pin_ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set pin_y [expr {[tcl::mathop::+ {*}$pin_ys] / [llength $pin_ys]}]
+lassign $retire_fence_size fence_width fence_height
+set fence_x [expr {$die_east - $retire_fence_east - $fence_width / 2}]
+set fence_y [expr {$pin_y - $fence_height / 2}]
+set fence [odb::dbRegion_create $block retire_fence]
+odb::dbBox_create $fence [expr {round($fence_x * $dbu)}] [expr {round($fence_y * $dbu)}] \
+  [expr {round(($fence_x + $fence_width) * $dbu)}] [expr {round(($fence_y + $fence_height) * $dbu)}]
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[regexp $retire_fence_cells [$inst getName]]} {
+    $fence addInst $inst
+    incr fenced
+  }
+}
+puts [format "place: %d retire registers fenced at %.1f %.1f, %.1f x %.1f um" $fenced $fence_x $fence_y $fence_width $fence_height]
+
 # Place once for wire length, to order the chains
 global_placement -density $place_density
 scan_stitch $layout_dir/3_place_chains.txt

@@ -101,6 +101,12 @@ puts "route: $unpadded hold cells taken off paths that miss setup"
 # Repair setup on the extracted wires, then hold once more, since resized cells can break it
 repair_timing -setup -setup_margin $setup_margin
 repair_hold route_eco
+
+# Resize the cells of paths that still end within the final margin, and only those: the repair above
+# weighs every cell's area against the period and leaves port paths into the wave map a few ps above
+# 0, under the project's own goal (runs record closure-07)
+repair_timing -setup -setup_margin $final_setup_margin {*}$setup_repair_options
+repair_hold route_eco
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -125,10 +125,14 @@ set m9_resistance 8.9e-3
 
 # Placement
 set place_density 0.62
-set routability_target 0.9
+set retire_fence_east 125.0
+set retire_fence_size {24.0 10.8}
+set retire_fence_cells {^u_front\.u_retire\.(in_flight_q|free_q|stage_|ready_q)}
+set routability_target 0.85
 set port_buffer_cell BUFx3_ASAP7_75t_SL
 set clock_ports {clk apb_clk}
 set setup_margin 10
+set final_setup_margin 30
 set slow_corner slow
 
 # Clock tree
@@ -136,7 +140,9 @@ set clock_wire_layer M5
 set trunk_cell BUFx24_ASAP7_75t_SL
 set trunk_step 135.0
 set tree_cells {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set tree_max_skew 30
+# The builder keeps back about 49 ps of the limit for what routing adds, so a limit of 30 ps had it balance
+# to no skew at all, with 2,600 to 3,400 buffers where 45 ps takes about 1,980 (runs record closure-07)
+set tree_max_skew 45
 set tree_max_slew 60
 set apb_clock_cell BUFx4_ASAP7_75t_L
 set macro_clock_cell BUFx8_ASAP7_75t_L

@@ -41,6 +41,12 @@ if {[info exists ::env(WPK_HOLD_HOOK)] && $::env(WPK_HOLD_HOOK) ne ""} {
   source $::env(WPK_HOLD_HOOK)
 }
 
+# Take the router's own setup repair options, if the make include names them
+set setup_repair_options {}
+if {[info exists ::env(WPK_SETUP_HOOK)] && $::env(WPK_SETUP_HOOK) ne ""} {
+  source $::env(WPK_SETUP_HOOK)
+}
+
 # Read the shift mode beside the functional one, at both corners. The shift constraints time the scan
 # ports, which the functional ones cut.
 proc read_shift_mode {} {
@@ -56,24 +62,27 @@ proc read_shift_mode {} {
   }
 }
 
-# Repair hold in the functional and shift modes at both corners. The SRAM clock pins take more hold
-# uncertainty meanwhile, since their inputs read a few ps shorter once the routes are extracted.
+# Repair hold in the functional and shift modes at both corners. On estimated wires, named by the
+# arguments, the SRAM clock pins take more hold uncertainty, since their inputs read a few ps shorter once
+# the routes are extracted. On the extracted wires they keep the constraints' own, so that the last
+# repairs do not pad the wave map's port paths again by what the estimates needed (runs record closure-07).
 proc repair_hold {stage args} {
   read_shift_mode
+  set macro_clocks {}
   if {[llength $args]} {
     estimate_parasitics {*}$args
-  }
-
-  set macro_clocks {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend macro_clocks [get_pins [$inst getName]/clk]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend macro_clocks [get_pins [$inst getName]/clk]
+      }
     }
+    set_clock_uncertainty -hold $::macro_hold_uncertainty $macro_clocks
   }
-  set_clock_uncertainty -hold $::macro_hold_uncertainty $macro_clocks
   unset_dont_use [get_lib_cells $::hold_cells]
   repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent {*}$::hold_repair_options
-  unset_clock_uncertainty -hold $macro_clocks
+  if {[llength $macro_clocks]} {
+    unset_clock_uncertainty -hold $macro_clocks
+  }
 
   foreach scene {shift_slow shift_fast} {
     puts [format "%s: %s corner hold worst %.1f ps" $stage $scene [sta::worst_slack -min -scene $scene]]
