@@ -10,6 +10,7 @@ SIM_FOUR_STATE ?= poppy sim
 PNR ?= laypnr
 CTS_HOOK ?= tools/cts_hook.tcl
 HOLD_HOOK ?= tools/hold_hook.tcl
+SETUP_HOOK ?= tools/setup_hook.tcl
 EQUIV ?= eqcheck
 
 # RTL sources in compile order, the package first
