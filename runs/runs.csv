@@ -62,3 +62,13 @@ exp-chain-3,2026-12-23,b4ef422,route,21.8,0.0,5.3,1,0,
 exp-vt,2026-12-23,96ea147,power,35.1,0.0,5.2,0,0,56722
 signoff-12,2026-12-23,b2142f2,signoff,31.7,0.0,4.6,0,0,56722
 release-1.2,2026-12-23,75cdbf4,signoff,31.7,0.0,4.6,0,0,56722
+exp-relayout,2026-12-24,62ef3cd,route,-6.9,-18.2,5.1,10,0,
+exp-fence-unit,2026-12-24,62ef3cd,route,22.6,0.0,5.4,9,0,
+exp-fence-wide,2026-12-24,62ef3cd,route,18.2,0.0,5.2,5,0,
+exp-fence-regs,2026-12-24,62ef3cd,route,9.6,0.0,6.1,1,0,
+exp-route85,2026-12-24,62ef3cd,route,14.9,0.0,5.4,0,0,56874
+exp-margin30,2026-12-24,62ef3cd,route,0.2,0.0,5.6,1,0,
+exp-route-margin30,2026-12-24,62ef3cd,route,2.5,0.0,5.3,0,0,
+exp-skew45,2026-12-24,62ef3cd,route,1.2,0.0,5.9,0,0,
+exp-route85-last,2026-12-24,62ef3cd,route,20.6,0.0,5.4,0,0,
+route-12,2026-12-24,dfcc26c,route,20.8,0.0,5.9,0,0,56641
