@@ -7,7 +7,8 @@ A second reading of the plan and the requirements brought four more cases,
 the two protocol models brought four findings of their own, and a reading
 of the repository after the first complete sign-off runs brought six more
 (C1 to C6), and a reading of route-10's hold buffers, clock tree and
-port paths four more (H1 to H4). The table gives each failing case, its severity, the fix and the bench run or model
+port paths four more (H1 to H4), and the interface repairs after release
+1.2 three more (F1 to F3). The table gives each failing case, its severity, the fix and the bench run or model
 that covers it. Runs are those of the testbench guide (``+test=NAME``), and
 models those of the model guide.
 
@@ -372,3 +373,63 @@ tables of release-1.1 and signoff-11 (runs record closure-06).
        them falls below 35 ps at SS; the twins share footprint and pins, so
        nothing is placed or routed again.
      - closure-06 (exp-vt); signoff-12, release-1.2
+
+Interface repairs
+-----------------
+
+These cases were worked at the ports and against the crossing rule after
+release 1.2, and L1 and L2 from the layout of the repaired RTL (runs record
+closure-07).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 28 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``alloc_valid`` rises with slot 0 while setup holds ``alloc_ready``
+       at 0; a write of ``CONTROL`` = 2 lands and ``alloc_valid`` falls with
+       no transfer. A setup unit that takes the slot in the next cycle, with
+       its first plane beat, gets no grant and its beat sets
+       ``ERROR.SETUP_SLOT``.
+     - serious
+     - A standing offer keeps its valid under ``ALLOC_HOLD`` until it is
+       taken; only later offers are held.
+     - ``registers``; the ``alloc_`` checker allows no withdrawn valid
+   * - F2
+     - A ``CONTROL`` = 3 write, then ``rst_n`` over 7 edges: the slave sees
+       the core's reset in ``WAIT`` and ends the access with
+       ``apb_pslverr``, but the request has already crossed and the core,
+       out of reset, writes ``CONTROL``. View-constant writes started in a
+       reset of 7 to 10 edges land the same way.
+     - serious
+     - The slave ends an access on the acknowledge alone; the core in reset
+       acknowledges every request with its error bit set.
+     - ``core_reset`` (writes across 4- to 10-edge resets)
+   * - F3
+     - A read's answer is acknowledged, and a core reset then clears the
+       read data while the acknowledge stays up; the slave, which takes the
+       data unsynchronized two to three ``apb_clk`` edges later, can take a
+       mix of the old word and zeros with no error.
+     - moderate
+     - A reset keeps the read data of an acknowledged answer and raises
+       only the error bit.
+     - read data checker bound into the core registers; ``core_reset``
+   * - L1
+     - With the repaired RTL the placer drew the retire unit's in-flight
+       bits 300 um from ``wave_ready``; setup -6.9 ps and overflow 10.
+     - moderate
+     - A fence 125 um from the east edge holds the registers that take the
+       east ports; routability target 0.85.
+     - closure-07 (exp-fence-regs, exp-route85); route-12
+   * - L2
+     - The tree builder balanced to no skew under a 30 ps limit and built
+       up to 3,410 buffers, 15 levels deep; power 177.04 mW at TT.
+     - minor
+     - Tree skew limit 45 ps: 1,978 buffers, 175.09 mW; SRAM clock pins
+       stay within 30 ps of the register mean.
+     - closure-07 (exp-skew45); route-12, signoff-13

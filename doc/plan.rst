@@ -384,8 +384,12 @@ long buses run east-west on M4 and M6 over and along the bank row. The
 channels and vertical hops use M3, M5 and the two free tracks in three of M7.
 
 Placement and clock gates. Global placement makes room where the global
-routes' demand exceeds 0.9 of their capacity, for the clock tree and hold
-buffers that come later. Before the clock tree is built, each clock gate
+routes' demand exceeds 0.85 of their capacity, for the clock tree and hold
+buffers that come later. The retire unit's registers that take
+``wave_ready`` and ``retire_wave`` are fenced 125 um from the east edge,
+level with those pins, since the unit also feeds the slot allocator at the
+west end and the placer can draw it half-way there (runs record
+closure-07). Before the clock tree is built, each clock gate
 is fixed on the free 5.4 um square nearest the centre of its registers,
 one gate to a square: left free, the tree builder moved the context
 array's 176 position gates to two spots, since their registers span the
@@ -523,3 +527,9 @@ arrays by comparison, so no index leaves its array. The free-slot counts are
 trees of full adders in three registered steps, so that the RTL match proves
 every compare point. The launch port has the slice described under Launch,
 since the wave_ready paths missed setup after the clock tree.
+
+Three repairs followed from failing cases at the ports and against the
+crossing rule (design review F1 to F3, runs record closure-07): a standing
+``alloc_`` offer stays until it is taken under ``ALLOC_HOLD``, the APB slave
+ends an access on the acknowledge alone, and a core reset keeps the read
+data of an acknowledged answer. The layout was built again from that RTL.
