@@ -4,16 +4,18 @@ Laon-WPK integration
 Laon-WPK is hardened once as the flat ASAP7 block ``wpk`` and placed four
 times in the GPU, one copy beside each shader cluster. You receive it as
 one hand-off folder, written by ``make handoff`` from the final database of
-a layout run. This page describes release 1.2 (commit 75cdbf4). Its run,
-release-1.2, built the layout from a clean clone (route-11's route with the
-power stage after it, the layout of signoff-12), passed sign-off with the
-release bars, and wrote the hand-off. The static drop, hold slack, power and
-clock arrival come from release-1.2's sign-off, the clock spread from the
-project's clock report on its final database, and the view figures from its
-hand-off. The pin tables were measured on route-10; the final DEF of
-release-1.2 has a PINS section identical to route-10's, byte for byte. The
-table of registers at the ports was read on route-08, the layout of release
-1.0, which has the same RTL and synthesized netlist.
+a layout run. This page describes route-12, the layout of the interface
+repairs (commit e662200), which is not signed off: its run, signoff-13,
+built the layout from a clean clone and passed every own check and every
+check of the sign-off command but the project's own setup goal (+13.3 ps
+at SS against +25.2 ps; README, Open items), and the hand-off was written
+from it. Release 1.2 (commit 75cdbf4) is the last release; its figures are
+in its runs record. The static drop, hold slack, power and clock arrival
+below come from signoff-13, the clock spread from the project's clock
+report on its final database, and the pin tables and view figures from
+its hand-off. The table of registers at the ports was read on route-08,
+the layout of release 1.0; the interface repairs changed no register that
+faces a port.
 
 Hand-off folder
 ---------------
@@ -81,7 +83,7 @@ attribute-bank SRAMs fill the north edge, and every signal pin lies in the
 southern 98 um of its edge. Signal pins are on M4 and M6 only, each
 0.084 um (M4) or 0.069 um (M6) deep from the edge.
 
-.. list-table:: Pins by interface (route-10, the same in release-1.2), pin centres
+.. list-table:: Pins by interface (signoff-13), pin centres
    :header-rows: 1
 
    * - interface
@@ -94,59 +96,59 @@ southern 98 um of its edge. Signal pins are on M4 and M6 only, each
      - ``quad0_*``, ``quad1_*``
      - west
      - 132
-     - 79, 53
-     - 37.0 to 57.0
+     - 75, 57
+     - 21.7 to 60.3
    * - slot grant
      - ``alloc_*``
      - west
      - 10
-     - 7, 3
-     - 40.9 to 46.2
+     - 5, 5
+     - 44.9 to 48.5
    * - primitive setup
      - ``setup_*``
      - west
      - 398
-     - 233, 165
-     - 63.6 to 95.0
+     - 232, 166
+     - 66.6 to 96.6
    * - configuration
      - ``apb_*`` with ``apb_clk`` and ``apb_rst_n``
      - west
      - 85
-     - 45, 40
-     - 27.7 to 97.4
+     - 57, 28
+     - 30.1 to 97.4
    * - core clock and reset
      - ``clk``, ``rst_n``
      - west
      - 2
      - 1, 1
-     - 46.2 (``rst_n``), 91.8 (``clk``)
+     - 51.1 (``rst_n``), 91.8 (``clk``)
    * - test
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - west
      - 34
-     - 19, 15
+     - 20, 14
      - 1.2 to 97.2
    * - wave launch
      - ``wave_*``
      - east
      - 260
-     - 142, 118
-     - 2.7 to 95.6
+     - 154, 106
+     - 1.7 to 97.2
    * - read request and return
      - ``rdreq_*``, ``rdret_*``
      - east
      - 551
-     - 321, 230
-     - 39.6 to 97.4
+     - 312, 239
+     - 1.2 to 97.4
    * - retire
      - ``retire_*``
      - east
      - 8
-     - 5, 3
-     - 55.5 to 62.5
+     - 3, 5
+     - 54.0 to 60.4
 
-The west edge holds 661 pins and the east edge 819, 852 of them on M4 and
-628 on M6 (table printed by ``scripts/pin_table.py`` from the hand-off
+The west edge holds 661 pins and the east edge 819, 859 of them on M4 and
+621 on M6 (table printed by ``scripts/pin_table.py`` from the hand-off
 LEF). ``clk`` enters at mid-height. The ports, their widths and formats are
 those of the Laon-WPK interface page. Note that the scan
 outputs sit on the west edge with the scan inputs.
@@ -203,7 +205,7 @@ inside the block. The supply pins are the M9 straps, which run the height
 of the block from ``y`` = 1.071 um to 182.529 um. Your grid connects to a
 copy only through these M9 shapes.
 
-.. list-table:: Supply pins on M9 (route-10, the same in release-1.2), centres from the copy's west edge
+.. list-table:: Supply pins on M9 (route-10, the same in signoff-13), centres from the copy's west edge
    :header-rows: 1
 
    * - net
@@ -231,7 +233,7 @@ Of the 3% static drop allowed per rail, the block takes at most 1.5% from
 its M9 pins to its cells, and leaves 1.5% to your grid from the bumps to
 those pins. At the typical corner (0.70 V) your share is 10.5 mV.
 
-.. list-table:: Static drop inside the block (release-1.2, typical corner, workload activity)
+.. list-table:: Static drop inside the block (signoff-13, typical corner, workload activity)
    :header-rows: 1
 
    * - rail
@@ -243,14 +245,14 @@ those pins. At the typical corner (0.70 V) your share is 10.5 mV.
      - 1.5%
      - 1.5%
    * - ``VSS``
-     - 0.82% (5.73 mV)
+     - 0.82% (5.71 mV)
      - 1.5%
      - 1.5%
 
 The drop was computed with ideal supplies at every M9 pin shape. The worst
 point lies at the wave-map SRAM near the east edge, at (485.5, 60.0) um
-(release-1.2). A copy draws 175.6 mW at the typical corner with the
-workload's activity (release-1.2), or about 251 mA at 0.70 V, and four
+(signoff-13). A copy draws 175.1 mW at the typical corner with the
+workload's activity (signoff-13), or about 250 mA at 0.70 V, and four
 copies about 1.0 A.
 
 The SRAM macros are the kit's stand-in memories, whose power is not known.
@@ -281,7 +283,7 @@ counted as active.
      -
      - 42.7
 
-Of the 175.6 mW, sign-off counts 146.7 mW in the macros (release-1.2), since
+Of the 175.1 mW, sign-off counts 146.7 mW in the macros (signoff-13), since
 it adds what the stand-ins' Liberty states to these estimates. Replace the
 estimates with the supplier's figures when the real memories
 are chosen, and check the drop again.
@@ -297,7 +299,7 @@ from the ``clk`` or ``apb_clk`` pin. Balance your tree so that a copy's
 registers see the edge at the same time as the registers that talk to
 them.
 
-.. list-table:: Clock arrival at the registers (release-1.2)
+.. list-table:: Clock arrival at the registers (signoff-13)
    :header-rows: 1
 
    * - corner
@@ -305,19 +307,19 @@ them.
      - port registers, largest distance from the mean (ps)
      - ``apb_clk`` mean (ps)
    * - SS
-     - 429.7
-     - 15.3
-     - 271.6
+     - 435.8
+     - 18.4
+     - 227.7
    * - TT
-     - 341.3
-     - 12.7
-     - 218.1
+     - 347.2
+     - 15.9
+     - 182.1
    * - FF
-     - 294.8
-     - 12.2
-     - 189.9
+     - 300.1
+     - 13.8
+     - 158.4
 
-.. list-table:: Spread of ``clk`` at the registers, latest arrival (release-1.2)
+.. list-table:: Spread of ``clk`` at the registers, latest arrival (signoff-13)
    :header-rows: 1
 
    * - corner
@@ -325,13 +327,13 @@ them.
      - skew (ps)
      - SRAM clock pins from the register mean (ps)
    * - slow
-     - 422.1 to 470.6
-     - 48.5
-     - -22.4 to +0.4
+     - 422.9 to 473.7
+     - 50.8
+     - -18.6 to -0.1
    * - fast
-     - 274.9 to 320.0
-     - 45.1
-     - -13.0 to +7.1
+     - 285.0 to 317.3
+     - 32.4
+     - -5.9 to +11.3
 
 Every ready and valid output comes from a register, gated by the reset of
 its domain. Most inputs go straight to a register, but a few reach far more
@@ -376,11 +378,11 @@ logic, and two reach an SRAM directly.
 The gated ready and valid outputs reach their pins later than the others,
 since the reset gate crosses the die from the west edge. At the slow corner
 the latest of ``rdret_valid``, ``wave_valid`` and ``alloc_valid`` leave
-their pins 686.2, 681.1 and 785.0 ps after the ``clk`` edge at the pin
-(release-1.2 hand-off, on-chip variation included). That is 29 to 43 ps
-later than in release 1.1 (642.8, 652.3 and 741.7 ps), since the power
-stage took cells on these paths to a higher threshold where they had slack
-against the port budgets.
+their pins 686.0, 695.3 and 778.7 ps after the ``clk`` edge at the pin
+(signoff-13 hand-off, on-chip variation included), against 642.8, 652.3
+and 741.7 ps in release 1.1, since the power stage takes cells on these
+paths to a higher threshold where they have slack against the port
+budgets.
 
 Timing at the top level
 -----------------------
@@ -415,7 +417,7 @@ The hand-off's own check holds each model to the flat block. It times the
 final netlist with the hand-off's SPEF and functional constraints in the
 open timer, and compares six ports at both corners.
 
-.. list-table:: Liberty views against the flat block (release-1.2 hand-off)
+.. list-table:: Liberty views against the flat block (signoff-13 hand-off)
    :header-rows: 1
 
    * - corner
@@ -424,24 +426,23 @@ open timer, and compares six ports at both corners.
      - where
    * - slow
      - 24 of 24
-     - 6.1
+     - 6.0
      - hold of ``rdreq_valid``, the model the more cautious
    * - fast
      - 24 of 24
-     - 2.3
-     - hold of ``rdreq_valid``, the model the more cautious
+     - 1.5
+     - late clock-to-output of ``wave_valid``, the model the earlier
 
 The check loads each output with 10 fF plus the capacitance that the model
-gives the output pin itself (3.96 fF on ``alloc_valid``, 0.34 fF on
-``rdret_valid`` and 0.44 fF on ``wave_valid`` in the slow view), as your
-timer will. A top level that loads the slow model with 10 fF and derates it
-by 5% times ``alloc_valid`` at 783.5 ps, against 785.0 ps in the flat block.
+gives the output pin itself (0.25 fF on ``alloc_valid``, 0.23 fF on
+``rdret_valid`` and 0.40 fF on ``wave_valid`` in the slow view), as your
+timer will.
 
 Leave at least 10 ps of hold slack at every port of a copy when you time
 with the Liberty views, beyond your own hold uncertainty. That is the
 check's tolerance, and it bounds how far a model may differ from the block.
-Inside the block the least hold slack is 4.6 ps at the fast corner
-(release-1.2).
+Inside the block the least hold slack is 3.8 ps at the fast corner
+(signoff-13).
 
 Resets
 ------
@@ -527,7 +528,7 @@ Every register but those of the two reset synchronizers is a scan flop.
 Both clocks shift at 100 MHz, and each scan port has a budget of 3,000 ps in
 the shift mode. Each chain holds the registers of one clock only.
 
-.. list-table:: Scan chains (release-1.2)
+.. list-table:: Scan chains (signoff-13)
    :header-rows: 1
 
    * - chains

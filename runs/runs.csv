@@ -72,3 +72,4 @@ exp-route-margin30,2026-12-24,62ef3cd,route,2.5,0.0,5.3,0,0,
 exp-skew45,2026-12-24,62ef3cd,route,1.2,0.0,5.9,0,0,
 exp-route85-last,2026-12-24,62ef3cd,route,20.6,0.0,5.4,0,0,
 route-12,2026-12-24,dfcc26c,route,20.8,0.0,5.9,0,0,56641
+signoff-13,2026-12-24,e662200,signoff,13.3,0.0,3.8,0,0,56641
