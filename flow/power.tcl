@@ -1,4 +1,5 @@
-# Power recovery on the routed design: cells with setup slack to spare take a higher threshold voltage.
+# Threshold swaps on the routed design: cells with setup slack to spare take a higher threshold voltage, then
+# cells on the paths that end closest to the clock take a lower one.
 # A cell and its twins of the other thresholds share one footprint and one set of pin shapes, so the
 # swap needs no placement and no routing. Cells with a pin on a clock net keep theirs, so the tree and
 # its arrivals stay as built.
@@ -41,25 +42,33 @@ proc cell_slack {inst} {
   return $worst
 }
 
-# Cells that may swap: core cells with a signal output and no pin on a clock net
+# A cell may swap if it is a core cell with a signal output, a twin at threshold to, and no pin on a clock net,
+# or, where registers are asked for, a register whose clock input alone is on one
+proc swappable {inst from to {registers 0}} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} {
+    return 0
+  }
+  set output 0
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" && (!$registers || ![$master isSequential] || [$pin isOutputSignal])} {
+      return 0
+    }
+    if {[$pin isOutputSignal]} {
+      set output 1
+    }
+  }
+  return [expr {$output && [vt_twin [$master getName] $from $to] ne ""}]
+}
+
 proc swap_candidates {from} {
   set names {}
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} {
-      continue
-    }
-    set output 0
-    set clocked 0
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-        set clocked 1
-      }
-      if {[$pin isOutputSignal] && $net ne "NULL"} {
-        set output 1
-      }
-    }
-    if {$output && !$clocked && [vt_twin [[$inst getMaster] getName] $from $::vt_swap_to($from)] ne ""} {
+    if {[swappable $inst $from $::vt_swap_to($from)]} {
       lappend names [$inst getName]
     }
   }
@@ -188,6 +197,87 @@ if {[limit_count] > $limits_before} {
   error "power: [limit_count] slew and capacitance violations after the swap, $limits_before before"
 }
 puts "power: $swapped_total cells swapped"
+
+# Worst hold slack through the cell's signal pins in ps, at any corner and mode
+proc cell_hold {name} {
+  set worst 1e6
+  foreach pin [[$::block findInst $name] getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set slack [get_property [get_pins $name/[[$pin getMTerm] getName]] slack_min]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Setup slack of the worst path to an endpoint, and the instances on it from end to start
+proc end_path {end} {
+  set path_end [lindex [find_timing_paths -to $end -path_delay max] 0]
+  set names {}
+  foreach pin [[$path_end path] pins] {
+    if {![$pin is_top_level_port]} {
+      set name [get_full_name [$pin instance]]
+      if {$name ni $names} {
+        lappend names $name
+      }
+    }
+  }
+  list [get_property $path_end slack] $names
+}
+
+# Setup recovery after the power recovery: the cells of each path below the floor, worst path first, take
+# the next lower threshold one at a time until the path reaches the floor. A cell whose pins then see a hold
+# slack below the margin takes its master back. Hold cells cost about 2.6 times their fast-corner delay at
+# the slow corner in RVT and less at the lower thresholds, so a port path into the wave map gains 3 to 4 ps
+# of setup for each ps of hold (runs record closure-08). Registers may swap too: their clock pins differ by
+# 3% in capacitance between thresholds, which moves no arrival measurably.
+set setup_hold_before [sta::worst_slack -min]
+set recovered 0
+foreach {from to} $vt_setup_steps {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $vt_setup_floor -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    lappend ends [get_full_name [lindex [[$path_end path] pins] 0]]
+  }
+  set kept 0
+  set undone 0
+  set tried [dict create]
+  foreach end $ends {
+    lassign [end_path $end] slack names
+    foreach name $names {
+      if {$slack >= $vt_setup_floor} {
+        break
+      }
+      set inst [$block findInst $name]
+      if {[dict exists $tried $name] || ![swappable $inst $from $to 1]} {
+        continue
+      }
+      dict set tried $name 1
+      set master [$inst getMaster]
+      set_master $name [vt_twin [$master getName] $from $to]
+      if {[cell_hold $name] < $hold_margin} {
+        set_master $name $master
+        incr undone
+        continue
+      }
+      incr kept
+      lassign [end_path $end] slack
+    }
+  }
+  incr recovered $kept
+  report_state "setup recovery $from to $to on [llength $ends] endpoints below $vt_setup_floor ps, $kept cells swapped, $undone taken back"
+}
+if {[sta::worst_slack -min] < min($setup_hold_before, $hold_margin)} {
+  error [format "power: hold worst %.1f ps after the setup recovery" [sta::worst_slack -min]]
+}
+if {[limit_count] > $limits_before} {
+  error "power: [limit_count] slew and capacitance violations after the setup recovery, $limits_before before"
+}
+puts "power: $recovered cells swapped for setup"
 
 write_db $layout_dir/5_2_power.odb
 corner_slacks power $reports

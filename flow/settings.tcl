@@ -174,6 +174,10 @@ set vt_swap_steps {SL L L R}
 set vt_swap_setup_floor 35
 set vt_swap_guard 5
 set vt_swap_batch 1000
+# Setup recovery: threshold steps and the floor in ps that paths are brought to. The floor allows for the
+# port paths, which sign-off reads about 8 ps lower than the flow (runs record closure-08).
+set vt_setup_steps {R L L SL}
+set vt_setup_floor 40
 
 # Picture
 set image_pixels 3000
