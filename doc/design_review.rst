@@ -378,8 +378,8 @@ Interface repairs
 -----------------
 
 These cases were worked at the ports and against the crossing rule after
-release 1.2, and L1 and L2 from the layout of the repaired RTL (runs record
-closure-07).
+release 1.2, and L1 to L3 from the layout of the repaired RTL (runs records
+closure-07 and closure-08).
 
 .. list-table::
    :header-rows: 1
@@ -433,3 +433,13 @@ closure-07).
      - Tree skew limit 45 ps: 1,978 buffers, 175.09 mW; SRAM clock pins
        stay within 30 ps of the register mean.
      - closure-07 (exp-skew45); route-12, signoff-13
+   * - L3
+     - Sign-off read +13.3 ps at SS from ``rdreq_wave[3]`` into the
+       wave-map SRAM, under the project's goal of +25.2 ps, while the same
+       address pins held +7 to +15 ps of hold at FF. About 210 ps of the
+       path are RVT hold cells, which cost 2.6 times their FF delay at SS.
+     - moderate
+     - The power stage ends with a setup recovery: cells of paths below
+       40 ps take a lower threshold one at a time while their hold stays
+       above the 5 ps margin.
+     - closure-08 (exp-vt-setup-regs); signoff-14

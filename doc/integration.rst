@@ -4,16 +4,15 @@ Laon-WPK integration
 Laon-WPK is hardened once as the flat ASAP7 block ``wpk`` and placed four
 times in the GPU, one copy beside each shader cluster. You receive it as
 one hand-off folder, written by ``make handoff`` from the final database of
-a layout run. This page describes route-12, the layout of the interface
-repairs (commit e662200), which is not signed off: its run, signoff-13,
-built the layout from a clean clone and passed every own check and every
-check of the sign-off command but the project's own setup goal (+13.3 ps
-at SS against +25.2 ps; README, Open items), and the hand-off was written
-from it. Release 1.2 (commit 75cdbf4) is the last release; its figures are
-in its runs record. The static drop, hold slack, power and clock arrival
-below come from signoff-13, the clock spread from the project's clock
-report on its final database, and the pin tables and view figures from
-its hand-off. The table of registers at the ports was read on route-08,
+a layout run. This page describes route-12 with the setup recovery of the
+power stage, the layout of the interface repairs (commit ca542af). Its run,
+signoff-14, built the layout from a clean clone, passed every own check and
+ended SIGNOFF PASS, and the hand-off was written from it. It has not been
+released: release 1.2 (commit 75cdbf4) is the last release, and its
+figures are in its runs record. The static drop, hold slack, power and
+clock arrival below come from signoff-14, the clock spread from the
+project's clock report on its final database, and the pin tables and view
+figures from its hand-off. The table of registers at the ports was read on route-08,
 the layout of release 1.0; the interface repairs changed no register that
 faces a port.
 
@@ -83,7 +82,7 @@ attribute-bank SRAMs fill the north edge, and every signal pin lies in the
 southern 98 um of its edge. Signal pins are on M4 and M6 only, each
 0.084 um (M4) or 0.069 um (M6) deep from the edge.
 
-.. list-table:: Pins by interface (signoff-13), pin centres
+.. list-table:: Pins by interface (signoff-14), pin centres
    :header-rows: 1
 
    * - interface
@@ -205,7 +204,7 @@ inside the block. The supply pins are the M9 straps, which run the height
 of the block from ``y`` = 1.071 um to 182.529 um. Your grid connects to a
 copy only through these M9 shapes.
 
-.. list-table:: Supply pins on M9 (route-10, the same in signoff-13), centres from the copy's west edge
+.. list-table:: Supply pins on M9 (route-10, the same in signoff-14), centres from the copy's west edge
    :header-rows: 1
 
    * - net
@@ -233,7 +232,7 @@ Of the 3% static drop allowed per rail, the block takes at most 1.5% from
 its M9 pins to its cells, and leaves 1.5% to your grid from the bumps to
 those pins. At the typical corner (0.70 V) your share is 10.5 mV.
 
-.. list-table:: Static drop inside the block (signoff-13, typical corner, workload activity)
+.. list-table:: Static drop inside the block (signoff-14, typical corner, workload activity)
    :header-rows: 1
 
    * - rail
@@ -251,8 +250,8 @@ those pins. At the typical corner (0.70 V) your share is 10.5 mV.
 
 The drop was computed with ideal supplies at every M9 pin shape. The worst
 point lies at the wave-map SRAM near the east edge, at (485.5, 60.0) um
-(signoff-13). A copy draws 175.1 mW at the typical corner with the
-workload's activity (signoff-13), or about 250 mA at 0.70 V, and four
+(signoff-14). A copy draws 175.1 mW at the typical corner with the
+workload's activity (signoff-14), or about 250 mA at 0.70 V, and four
 copies about 1.0 A.
 
 The SRAM macros are the kit's stand-in memories, whose power is not known.
@@ -283,7 +282,7 @@ counted as active.
      -
      - 42.7
 
-Of the 175.1 mW, sign-off counts 146.7 mW in the macros (signoff-13), since
+Of the 175.1 mW, sign-off counts 146.7 mW in the macros (signoff-14), since
 it adds what the stand-ins' Liberty states to these estimates. Replace the
 estimates with the supplier's figures when the real memories
 are chosen, and check the drop again.
@@ -299,7 +298,7 @@ from the ``clk`` or ``apb_clk`` pin. Balance your tree so that a copy's
 registers see the edge at the same time as the registers that talk to
 them.
 
-.. list-table:: Clock arrival at the registers (signoff-13)
+.. list-table:: Clock arrival at the registers (signoff-14)
    :header-rows: 1
 
    * - corner
@@ -319,7 +318,7 @@ them.
      - 13.8
      - 158.4
 
-.. list-table:: Spread of ``clk`` at the registers, latest arrival (signoff-13)
+.. list-table:: Spread of ``clk`` at the registers, latest arrival (signoff-14)
    :header-rows: 1
 
    * - corner
@@ -379,7 +378,7 @@ The gated ready and valid outputs reach their pins later than the others,
 since the reset gate crosses the die from the west edge. At the slow corner
 the latest of ``rdret_valid``, ``wave_valid`` and ``alloc_valid`` leave
 their pins 686.0, 695.3 and 778.7 ps after the ``clk`` edge at the pin
-(signoff-13 hand-off, on-chip variation included), against 642.8, 652.3
+(signoff-14 hand-off, on-chip variation included), against 642.8, 652.3
 and 741.7 ps in release 1.1, since the power stage takes cells on these
 paths to a higher threshold where they have slack against the port
 budgets.
@@ -417,7 +416,7 @@ The hand-off's own check holds each model to the flat block. It times the
 final netlist with the hand-off's SPEF and functional constraints in the
 open timer, and compares six ports at both corners.
 
-.. list-table:: Liberty views against the flat block (signoff-13 hand-off)
+.. list-table:: Liberty views against the flat block (signoff-14 hand-off)
    :header-rows: 1
 
    * - corner
@@ -442,7 +441,7 @@ Leave at least 10 ps of hold slack at every port of a copy when you time
 with the Liberty views, beyond your own hold uncertainty. That is the
 check's tolerance, and it bounds how far a model may differ from the block.
 Inside the block the least hold slack is 3.8 ps at the fast corner
-(signoff-13).
+(signoff-14).
 
 Resets
 ------
@@ -528,7 +527,7 @@ Every register but those of the two reset synchronizers is a scan flop.
 Both clocks shift at 100 MHz, and each scan port has a budget of 3,000 ps in
 the shift mode. Each chain holds the registers of one clock only.
 
-.. list-table:: Scan chains (signoff-13)
+.. list-table:: Scan chains (signoff-14)
    :header-rows: 1
 
    * - chains

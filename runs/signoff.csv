@@ -9,8 +9,8 @@ wpk,exceptions,19
 wpk,hold_slack_ns,0.003814
 wpk,max_delays_ns,12.676
 wpk,period_ns,0.892
-wpk,power_mw,175.088
-wpk,setup_slack_ns,0.01327
+wpk,power_mw,175.112
+wpk,setup_slack_ns,0.025545
 wpk,synth_cells,87071
 wpk,timed_endpoints,135094
 wpk,wire_length_um,2.02588e+06
