@@ -7,9 +7,8 @@ one hand-off folder, written by ``make handoff`` from the final database of
 a layout run. This page describes route-12 with the setup recovery of the
 power stage, the layout of the interface repairs (commit ca542af). Its run,
 signoff-14, built the layout from a clean clone, passed every own check and
-ended SIGNOFF PASS, and the hand-off was written from it. It has not been
-released: release 1.2 (commit 75cdbf4) is the last release, and its
-figures are in its runs record. The static drop, hold slack, power and
+ended SIGNOFF PASS, and the hand-off was written from it. It is release 1.3
+(commit bb184ff, runs record release-1.3). The static drop, hold slack, power and
 clock arrival below come from signoff-14, the clock spread from the
 project's clock report on its final database, and the pin tables and view
 figures from its hand-off. The table of registers at the ports was read on route-08,

@@ -76,3 +76,4 @@ signoff-13,2026-12-24,e662200,signoff,13.3,0.0,3.8,0,0,56641
 exp-vt-setup,2026-12-24,6cb67de,power,29.3,0.0,5.7,0,0,
 exp-vt-setup-regs,2026-12-24,9b05867,power,33.2,0.0,5.1,0,0,
 signoff-14,2026-12-24,ca542af,signoff,25.5,0.0,3.8,0,0,56641
+release-1.3,2026-12-24,bb184ff,signoff,25.5,0.0,3.8,0,0,56641

@@ -148,4 +148,4 @@ clone's tracked files changed only in ``runs/signoff.csv`` and
 committed one. The bus plan page was written again in the working copy
 from the clone's table, once the run stood in ``runs/runs.csv``.
 
-The release bars were not applied, and no release was made.
+The release bars were applied afterwards in runs record release-1.3.
